@@ -185,11 +185,10 @@ Ports
      - scan
      - chain outputs
 
-Every output is driven from a flop, except ``m_axis_llr_tdata``,
-``m_axis_llr_tuser``, ``m_axis_llr_tlast`` and ``m_axis_llr_tvalid``, whose
-flops are loaded by ``m_axis_llr_tready`` directly (see "LLR output"), and
-``scan_out``. Every input is registered before any logic, except
-``m_axis_llr_tready``, ``scan_en`` and the two resets.
+Every output except ``scan_out`` is driven from a flop. Every input is
+registered before any logic, except ``m_axis_llr_tready``, which selects
+directly between holding and loading the LLR output flops (see "LLR
+output"), ``scan_en`` and the two resets.
 
 RE input
 --------
@@ -221,8 +220,9 @@ on every beat of the candidate; it is read on the first beat.
 
 Acceptance:
 
-- ``s_axis_re_tready`` is low while no window is active, while the core is
-  in reset, while both RE buffer halves are taken at the first beat of a
+- ``s_axis_re_tready`` is low while no window is active, after START until
+  the sequence start states for ``CELL_ID`` are loaded, while the core is in
+  reset, while both RE buffer halves are taken at the first beat of a
   candidate, and while the previous candidate's decision or estimate copy is
   still in progress at its first beat.
 - After START, beats are accepted and discarded until a beat with
@@ -295,6 +295,8 @@ The input timer counts ``clk`` cycles in which ``s_axis_re_tready`` is high
 and ``s_axis_re_tvalid`` is low, and restarts at every accepted beat. At an
 end by PASS or INPUT_TIMEOUT, a stream in progress finishes with its last
 beat, no new stream starts, and candidates not yet streamed are discarded.
+A candidate cut off by such an end is counted in neither MALFORMED nor
+DETECTED.
 ``status_busy`` and ``STATUS.BUSY`` fall when the window has ended.
 
 Registers
@@ -409,9 +411,12 @@ event and a write of 1 to the same bit fall in one ``pclk`` cycle, the bit
 stays set. ``irq`` is registered in ``pclk``.
 
 Results, counters and events reach the registers as records that cross from
-``clk`` to ``pclk`` one at a time. A record is visible to a read at most 8
+``clk`` to ``pclk`` one at a time. A record is visible to a read at most 16
 ``pclk`` cycles after the core event, and the ``pclk`` side applies records
-in the order of their events.
+in the order of their events. The core takes a START only when no record is
+waiting or crossing, and ``STATUS.BUSY`` falls only after the record of the
+window's end has been applied, so every record of a window lands before the
+next START ends.
 
 Where requests meet
 -------------------
@@ -457,7 +462,7 @@ Each domain has its own reset and sees the other's through a synchronizer.
 A core reset (``rst_n`` low) alone ends any window at once, cuts a stream in
 progress without ``m_axis_llr_tlast``, clears every QCL entry's valid bit, the
 count of unanswered streams and the stream tag, and drops records not yet
-crossed. From the third ``clk`` edge after ``rst_n`` falls until the core
+crossed. From the third or fourth ``clk`` edge after ``rst_n`` falls until the core
 leaves reset, ``s_axis_re_tready``, ``m_axis_llr_tvalid``, ``crc_ready`` and
 every ``status_*`` output are low. The APB side sets ``STATUS.CORE_RESET``,
 clears ``STATUS.BUSY`` once the core is out of reset and idle, ends a START

@@ -1,6 +1,765 @@
 Llanfyllin-SSBS specification
 =============================
 
+Design
+------
+
+Llanfyllin-SSBS searches the SS/PBCH block candidates of an NR-U discovery
+window. The modem has one instance. The receiver buffers the samples of a
+window, and the FFT passes the PBCH and PBCH DMRS resource elements (REs) of
+every candidate position to the block at up to two REs per cycle. This is
+faster than real time, so the receiver can return to sleep early.
+
+For each candidate the block correlates the DMRS with the sequences of the
+eight i_SSB hypotheses of the configured cell, which are the eight values of
+the three LSBs of the candidate index. It picks the hypothesis with the
+largest metric and compares that metric with a programmable threshold. A
+detected candidate is equalized into LLRs, with the correlation sums of the
+winning hypothesis as channel estimates. The LLRs of each occasion are
+descrambled and added into the entry of its QCL index, together with the
+earlier occasions of the window that carry the same PBCH payload, and the
+updated entry is streamed to the polar decoder. The decoder returns a CRC
+verdict for each stream, and a pass can end the window.
+
+Software configures a window over APB, starts it, and then reads one result
+for each candidate decision, the counters of the window and the reason it
+ended. The ports, registers and results are specified in the document
+"Llanfyllin-SSBS interface". The chapter "Signal processing" below defines
+every number that the block produces.
+
+The block is hardened as one flat ASAP7 macro. Its top module, block and
+sign-off level are all named ``ssbs``. The core clock ``clk`` runs at
+1.2288 GHz (813.8 ps), ten times the 122.88 Msps sample rate, and the APB
+clock ``pclk`` at 250 MHz, asynchronous to ``clk``. The block holds about
+50,000 placed standard cells and six SRAM macros.
+
+Units and pipeline
+------------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance (module)
+     - Work per cycle
+   * - Ingest
+     - ``u_ingest`` (``ssbs_ingest``)
+     - one input beat, registered at the port, with DMRS beats passed to
+       the lanes and data REs packed four to a buffer word
+   * - DMRS generator
+     - ``u_dmrs`` (``ssbs_dmrs_generator``)
+     - four DMRS sequence bits of each of the eight hypotheses
+   * - Correlator lanes
+     - ``u_correlator/u_lane[0..7]`` (``ssbs_correlator_lane``)
+     - two DMRS REs against the sequence of one hypothesis each
+   * - Accumulator file
+     - ``u_correlator/u_accumulator_file`` (``ssbs_accumulator_file``)
+     - four reads and two writes of 40-bit entries, 32 entries in standard
+       cells
+   * - Metric
+     - ``u_correlator/u_metric`` (``ssbs_metric``)
+     - energies of four entries, running argmax, threshold compare
+   * - RE buffer
+     - ``u_re_buffer`` (``ssbs_re_buffer``)
+     - one 128-bit access in each of two halves
+   * - Equalizer
+     - ``u_equalizer`` (``ssbs_equalizer``)
+     - one data RE (two LLRs), one buffer word every four cycles
+   * - Combiner
+     - ``u_combiner`` (``ssbs_combiner``)
+     - two LLRs descrambled and added, one read-modify-write of a 64-bit
+       word every four cycles
+   * - LLR output
+     - ``u_llr_output`` (``ssbs_llr_output``)
+     - one 64-bit stream beat and one CRC verdict
+   * - Search control
+     - ``u_search_control`` (``ssbs_search_control``)
+     - window, candidate and half state, occasion start, result records,
+       status outputs
+   * - APB registers
+     - ``u_apb_registers`` (``ssbs_apb_registers``)
+     - one APB access, in ``pclk``
+
+The correlator module holds the lanes, the accumulator file, the metric and
+a schedule (``u_correlator/u_schedule``) that issues the preloads,
+write-backs and metric reads. The file keeps its own instance through
+synthesis, so that the floorplan can fence it and its area and slack can be
+reported.
+
+Every kit cell and macro sits behind a wrapper. ``ssbs_sram_256x128`` and
+``ssbs_sram_256x64`` hold the SRAM macros, ``ssbs_clock_gate`` holds
+``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable,
+``ssbs_synchronizer`` is two flops per bit, and ``ssbs_reset_synchronizer``
+is two flops. Every unit has its own clock gate. Its enable comes straight
+from flops and is held high while the unit is in reset, so that the
+synchronous reset reaches every flop.
+
+Data flow of a candidate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate arrives as 288 beats of two REs, the 72 DMRS beats first. The
+ingest registers each beat at the port and passes each DMRS beat to the eight
+lanes. In the same cycle the generator supplies four sequence bits of every
+hypothesis. It restarts from its start states at the first beat of each
+candidate, and a candidate that was cut short therefore cannot shift the
+sequence of the next one. The start states of the eight DMRS sequences and of
+the eight scrambling offsets are computed once after START, and beats are
+accepted only once they are ready.
+
+A lane multiplies both REs by the conjugate of its hypothesis's DMRS symbol,
+which takes only a sign selection and an addition, and adds the result to a
+running 20-bit I and Q sum for the current frequency segment. When the DMRS
+leave a segment, the lane writes its sum back to the accumulator file. Before
+it re-enters a segment that an earlier OFDM symbol started, it preloads that
+entry through a read port. The file needs no clearing, because the first
+visit of a candidate overwrites an entry. At 4 segments a beat in symbol 1 or 3
+can hold REs of two segments, and the lane then splits the pair between its
+two sums. With eight lanes on two write ports, a segment change costs four
+write cycles.
+
+The 216 data beats follow. The ingest packs four data REs and their segment
+numbers into one 128-bit word and writes a word to the candidate's half of
+the RE buffer every second beat, 108 words in all.
+
+After the last DMRS beat the metric reads the file four entries per cycle in
+hypothesis order, forms I² + Q² for each entry, sums the segments of each
+hypothesis and keeps the largest sum, the lowest hypothesis winning a tie.
+The winner's metric is then compared with the threshold. Search control
+drives ``status_decision`` and sends a result record to the APB side. The
+winner's entries are read once more, four per cycle, registered at the edge
+of the file, scaled by K_s of the chapter "Signal processing" and written
+into the estimate registers that the equalizer keeps for the candidate's
+half. From then on the next candidate may overwrite the file. An undetected
+candidate frees its half at once and produces no LLRs.
+
+A detected candidate that has ended well formed becomes an occasion. Search
+control forms its candidate index, QCL entry and payload group, and starts
+the equalizer and the combiner on it together once both are free. The
+equalizer reads one buffer word every four cycles and delivers the two LLRs
+of one RE per cycle. The combiner descrambles them with the scrambling
+sequence of the occasion's own hypothesis and adds them, eight at a time,
+into a word of the QCL entry by read-modify-write, or restarts the entry.
+When the occasion is complete, the LLR output streams the entry to the
+decoder as 108 beats and counts the stream as unanswered until its verdict
+returns.
+
+Decision tail
+~~~~~~~~~~~~~
+
+The decision tail runs from the handshake of a candidate's last DMRS beat
+(beat 72) at the input port to ``status_decision``. It is counted in clock
+edges, the handshake edge being cycle 1 and the edge that sets
+``status_decision`` being the last. It must be at most 26 cycles without
+contention. The planned schedule at 4 segments takes 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Register loaded
+   * - 1
+     - ingest
+     - port register with beat 72
+   * - 2
+     - ingest
+     - DMRS bus register (REs, beat number, half)
+   * - 3
+     - lanes
+     - sign-selected terms of the beat, added per segment
+   * - 4
+     - lanes
+     - running sum of the last segment, saturated to 20 bits
+   * - 5 to 8
+     - lanes, file
+     - entries of the last segment, lanes 2p and 2p + 1 in cycle 5 + p
+   * - 6 to 13
+     - file
+     - four entries of hypothesis h in cycle 6 + h, at the fence edge
+   * - 7 to 14
+     - metric
+     - input register
+   * - 15 and 16
+     - metric
+     - squares of I and Q
+   * - 17
+     - metric
+     - I² + Q² of each entry
+   * - 18
+     - metric
+     - sum over the segments of a hypothesis
+   * - 19
+     - metric
+     - running maximum and its hypothesis
+   * - 20
+     - metric
+     - threshold compare, decision register
+   * - 21
+     - search control
+     - ``status_decision``, ``status_detected``, ``status_hypothesis``
+
+Hypothesis h is written in cycle 5 + floor(h / 2) and read in cycle 6 + h,
+and every read follows the last write of its entries. Only the first
+write-back cycle adds to the tail. The 21 cycles leave 5 cycles of the
+budget. The chapter "Sizing" gives the tail at other segment counts.
+
+Throughput
+~~~~~~~~~~
+
+In sustained traffic of detected candidates the equalizer binds. It delivers
+one data RE per cycle, which makes 432 cycles for the data REs of a candidate,
+and its pipeline (buffer read, read register, two multiplier stages, sum, shift
+and round, saturation) adds about 8 cycles of fill. A candidate may take at
+most 450 cycles, which leaves 18 cycles for that fill and for the hand-over
+between occasions, in which the combiner writes its last word, passes the entry
+to the LLR output and takes the next occasion.
+
+The input side needs only 288 cycles per candidate at one beat per cycle. While
+candidate n is equalized from one half of the RE buffer, candidate n + 1 is
+written into the other half, correlated during its first 72 beats and decided
+21 cycles after its last DMRS beat, well inside its 216 data beats. The
+candidate after that needs the half that candidate n holds until its
+equalization ends, and the ingest holds ``s_axis_re_tready`` low for about 160
+cycles per candidate while it waits. The 108-beat stream of occasion n runs beside the combining of
+occasion n + 1 when the decoder takes one beat per cycle. A decoder that stalls
+the stream delays the next occasion and lowers the throughput. A window of
+undetected candidates produces no LLRs and is bound by the input at 288 cycles
+per candidate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size
+     - Use
+     - Words used
+     - Read latency
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0 µm
+     - RE buffer, one half each
+     - 108 of 256
+     - 1 cycle
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0 µm
+     - LLR banks of the eight QCL entries
+     - 216 of 256
+     - 1 cycle
+
+The six macros cover 5,618 µm². Each is a single-port SRAM with one access per
+cycle. Read data appear at the macro output in the cycle after an enabled read,
+218 ps after the clock edge, and only for that cycle. They are registered there
+before any logic, and a unit sees the read data two edges after it issues the
+read. Every macro input has 50 ps of setup and 50 ps of hold.
+
+A half of the RE buffer holds one candidate. Word w (0 to 107) at address w
+holds data REs 4w to 4w + 3, RE r of the word in bits [24r+23:24r] as
+{Q, I}, and the segment of RE r in bits [96+3r+2:96+3r]. Bits above 107 are
+zero. The ingest writes one half while the equalizer reads the other, and
+search control never lets a write and a read reach the same half in one
+cycle.
+
+A QCL entry holds 108 words of eight LLRs. Word w of entry q lies in bank
+w mod 4 at address 27q + floor(w / 4). The eight entries use addresses 0 to
+215 of each bank. The combiner takes one word every four cycles, and
+consecutive words lie in consecutive banks, which gives each bank one read
+and one write in 16 cycles. The combiner has priority at a bank, and the
+stream reads its words in the free cycles.
+
+The kit provides the SRAM Liberty as a single typical view. It is used
+unchanged at the SS and FF corners, with a 10% derate in sign-off. Every slack
+on a path to or from a macro pin is therefore an estimate. The IR analysis adds
+4 mW for each ``fakeram_256x128`` and 2.5 mW for each ``fakeram_256x64`` to the
+power of the view, and its figures are estimates as well. The block's GDS holds
+the macros as empty cells, because the kit has no layout for them. The kit's
+simulation model ORs the write data into the stored word, unlike an SRAM, and
+the testbench uses models of the macros that overwrite it.
+
+Clocking and resets
+-------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+     - Units
+   * - ``clk``
+     - 813.8 ps (1.2288 GHz)
+     -
+     - every unit but the APB registers
+   * - ``pclk``
+     - 4.0 ns (250 MHz)
+     - asynchronous to ``clk``
+     - APB registers
+
+Setup uncertainty is 25 ps on ``clk`` and 100 ps on ``pclk``, and hold
+uncertainty is 8 ps on both. Timing uses 5% OCV on cells and nets.
+
+The ``clk`` tree is built from its pin on the north edge. The SRAM clock
+pins are left out while the tree is balanced and are joined to the register
+tree afterwards. Clock wires are estimated on M5, and the tree uses buffers
+of one threshold voltage. The port registers of an interface must receive
+the clock within 40.7 ps of their mean arrival, which is the larger of 5% of
+the period and 30 ps.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - START and configuration
+     - ``pclk`` to ``clk``
+     - four-phase request and acknowledge, each through a two-flop
+       synchronizer, with the configuration held static while the request
+       is high
+   * - Records (results, counters, events)
+     - ``clk`` to ``pclk``
+     - four-phase request and acknowledge, each through a two-flop
+       synchronizer, with the 105-bit record held while the request is high
+   * - Window active (``core_busy``)
+     - ``clk`` to ``pclk``
+     - level through a two-flop synchronizer
+   * - Core in reset (``core_reset``)
+     - ``clk`` to ``pclk``
+     - level through a two-flop synchronizer
+   * - APB in reset (``apb_reset``)
+     - ``pclk`` to ``clk``
+     - level through a two-flop synchronizer
+
+Every path between the two clocks has a maximum delay of one core period
+(813.8 ps) and no hold check. The data of a handshake is sampled at least
+two destination cycles after its request, and this bound keeps every bit of
+the data settled by then. The clocks are otherwise asynchronous.
+
+The configuration lives in ``pclk`` and is written only while no window
+runs. The core holds a new record, and ``crc_ready``, until the previous
+record has been acknowledged, which keeps events that come close together
+from being lost or counted twice. The record data registers have no reset and
+are loaded only while the request and the synchronized acknowledge are both
+low. A core reset in the middle of a handshake therefore cannot change data
+that ``pclk`` is capturing. While one domain is in reset, the other treats
+the crossing as idle and clears its own handshake state. The ``pclk``
+copies of the window-active and core-reset flags come out of an APB reset
+set, so the first access after it cannot start a busy core.
+
+Resets
+~~~~~~
+
+Both resets are active low and asserted asynchronously from outside.
+``rst_n`` passes the reset synchronizer ``u_core_reset_sync`` in ``clk`` and
+``presetn`` passes ``u_apb_reset_sync`` in ``pclk``. Each gives an
+active-high reset that every flop of its domain takes synchronously. No flop
+has an asynchronous reset pin. The synchronized reset is high from the second
+edge after the pin falls and ends two edges after the pin rises. Every flop,
+including those behind clock gates, takes its reset value at the third edge.
+
+A core reset alone ends any window at once and cuts a stream in progress
+without its last beat. It clears the valid bits of the QCL entries, the count
+of unanswered streams and the stream tag, and drops records that have not yet
+crossed. While it lasts, no port of the core accepts a transfer and the status
+outputs are low. The APB side keeps its configuration, results and counters,
+reports the core in reset, and ends a START that waits for the core with an
+error.
+
+An APB reset alone returns the registers to their reset values, holds ``irq``
+low, and reports the core as busy and in reset until the core's state has
+crossed. The core finishes its window with the configuration it sampled. It
+drops its records while the APB side is in reset and keeps ``crc_ready``
+high for verdicts as if the records had been taken.
+
+The outcome of each reset at the ports is specified in "Llanfyllin-SSBS
+interface", section "Resets".
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Port delays
+   * - ``func``
+     - ``clk`` 813.8 ps, ``pclk`` 4.0 ns, asynchronous
+     - ``scan_en`` = 0
+     - as in the chapter "Timing budget"
+   * - ``shift``
+     - ``clk`` and ``pclk`` both 10 ns from the tester, timed as one clock
+     - ``scan_en`` = 1
+     - 4.0 ns in and out on every port
+
+Both modes are closed for setup at SS (0.63 V, 100 °C) and for hold at SS
+and FF. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+In shift the clock gates are held open through their test enable, and chains
+that pass between ``pclk`` and ``clk`` flops do so through lockup latches.
+
+The flow times one merged constraint set in which ``scan_en`` is left free,
+so that hold on the shift paths behind the clock gates is repaired together
+with the functional paths. Sign-off fixes ``scan_en`` by case analysis in
+each mode.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The standard cells are estimated at 7,000 µm², scan flops and taps
+included, and the six macros cover 5,618 µm². At 52% utilization the core
+needs 24,265 µm², which at a width to height of 1.5:1 is 190.8 x 127.2 µm.
+The core is rounded up to 192 x 128 µm (24,576 µm², 51.3%) and snapped to the
+site grid of 0.054 x 0.270 µm. The die adds a margin of 2.16 µm (eight rows)
+on every side for the pins, about 196.3 x 132.3 µm. The outline is fixed at
+RTL freeze.
+
+Data enter in the west and leave in the east, in two bands. The south band
+holds the LLR path from the RE buffer through the equalizer to the LLR banks.
+The band above it holds the correlator from the lanes through the file to the
+metric, with the LLR output at its east end. The ingest, the DMRS generator,
+search control and the APB registers lie along the north edge.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (µm)
+     - y (µm)
+     - Contents
+   * - RE buffer
+     - 0 to 48
+     - 0 to 84
+     - both halves and their address, write and read registers
+   * - Ingest
+     - 0 to 50
+     - 86 to 128
+     - beside the RE input pins, above the RE buffer
+   * - Equalizer
+     - 50 to 90
+     - 0 to 44
+     - between the RE buffer and the LLR banks
+   * - Lanes
+     - 50 to 88
+     - 46 to 108
+     - two columns of four
+   * - DMRS generator
+     - 50 to 88
+     - 108 to 128
+     - above the lanes
+   * - Accumulator file
+     - 88 to 133
+     - 46 to 108
+     - inclusive fence
+   * - Metric
+     - 133 to 165
+     - 46 to 110
+     - fed from the read registers at the fence edge
+   * - Search control
+     - 88 to 133
+     - 108 to 128
+     - beside the status pins
+   * - LLR banks and combiner
+     - 91 to 192
+     - 0 to 44
+     - two facing pairs of banks, combiner logic in their channels
+   * - LLR output
+     - 165 to 192
+     - 46 to 110
+     - port flops at the east pins
+   * - APB registers
+     - 133 to 192
+     - 110 to 128
+     - beside the APB pins
+
+Coordinates are in the core. The accumulator file's fence measures 45 x 62
+µm, or 2,790 µm². The file's cells, estimated at 1,680 µm², fill 60% of it at
+the start, and the usual growth of 8 to 24% through repair and clock tree takes
+them to 65 to 75%. The fence is inclusive. The file's cells must lie inside
+it, and other cells may use its free room, so the repair and clock buffers of
+the file's nets can be placed beside the cells they drive.
+
+Macros
+~~~~~~
+
+Macros are placed by a script that finds them by instance query. They sit
+flush with the core edge, on the manufacturing grid, with a halo of 2 µm,
+and are never rotated (R0 or MY). The SRAM pins lie on M4 along the left
+edge of the macro in R0, and a mirrored macro has them on its right edge.
+
+The two RE buffer halves face each other across a 14 µm channel. Half 0 (MY)
+lies at x 0 to 16.72 µm against the west edge and half 1 (R0) at x 30.72 to
+47.44 µm, both at y 0 to 84 µm, with their address, write and read
+registers in the channel. The four LLR banks form two facing pairs (MY, R0)
+along the south edge between x 91 µm and the east edge, each pair around a
+12 µm channel that holds the combiner logic for its banks. Soft blockages
+keep the placer out of the mouths of the channels, and each SRAM input
+keeps room for about five hold buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Place
+     - Layer
+   * - RE input (``s_axis_re_*``)
+     - 57
+     - west
+     - y 86 to 128 µm
+     - M4
+   * - Decoder (``m_axis_llr_*``, ``crc_*``)
+     - 93
+     - east
+     - y 46 to 110 µm
+     - M4
+   * - APB (``apb_*``) and ``irq``
+     - 89
+     - north
+     - above the APB registers
+     - M5
+   * - Status (``status_*``)
+     - 6
+     - north
+     - above search control
+     - M5
+   * - Clocks and resets
+     - 4
+     - north
+     - ``clk`` and ``rst_n`` beside the status pins, ``pclk`` and
+       ``presetn`` beside the APB pins
+     - M5
+   * - Scan (``scan_*``)
+     - 25
+     - south
+     - between the RE buffer and the LLR banks
+     - M5
+
+Pins are placed by prefix, grouped by interface and in bit order. Pins on
+the west and east edges use the horizontal layer M4 and pins on the north
+and south edges the vertical layer M5.
+
+Power grid
+~~~~~~~~~~
+
+The standard cell rows have M1 and M2 rails. Straps on M5, M6 and M7 at a
+coarse pitch connect them upwards, with via cut pitches that meet the V6 and
+V8 spacing rules. Straps on M8 and M9 carry the supply across the block and
+form its power pins. The SRAM grids join their M4 rails from M5. Tap cells
+stand every 25 µm or less, in the short rows beside the macros as well.
+Signals route on M1 to M7.
+
+Static IR drop may reach 3% of the supply on each rail (VDD and VSS),
+measured from the block's M8 and M9 pins. The macros are assumed to draw
+2.5 mW for each ``fakeram_256x64`` and 4 mW for each ``fakeram_256x128``,
+18 mW in all, on top of the power in their Liberty view, which is stricter
+than the assumption alone. The standard cells draw the power of the
+workload's activity. The block is flat, so its own grid takes the whole 3%.
+The drop of the chip grid above the pins adds to it and is budgeted at the
+chip level, as the integration notes describe.
+
+Timing budget
+-------------
+
+Logic per stage
+~~~~~~~~~~~~~~~
+
+A scan flop ``SDFHx1`` (LVT, SS) has 73 ps from clock to output and 25 ps of
+setup. With 5% OCV on the data path and 25 ps of setup uncertainty, a stage
+with 600 ps of logic and wire uses
+
+   1.05 x (73 + 600) + 25 + 25 = 757 ps
+
+of the 813.8 ps period. The remaining 57 ps cover the clock-path derate,
+about 10 ps where launch and capture clocks split 100 ps above the leaves,
+and the skew between launching and capturing flops. At 650 ps of logic the
+same sum reaches 809 ps and leaves nothing for the clock. Every stage is
+therefore limited to 600 ps of logic and wire at SS before derates, and
+multipliers and squarers take two or three stages. SLVT cells may make up
+at most 28% of the cells.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay
+     - Left in the block
+   * - RE input
+     - ``clk``
+     - 325 ps in and out
+     - 489 ps
+   * - Decoder
+     - ``clk``
+     - 530 ps in and out
+     - 284 ps
+   * - Status
+     - ``clk``
+     - 400 ps out
+     - 414 ps
+   * - ``irq``
+     - ``pclk``
+     - 400 ps out
+     - 3.6 ns
+   * - APB
+     - ``pclk``
+     - 1.8 ns in and out
+     - 2.2 ns
+
+On an input, setup and uncertainty come off the time left in the block,
+which leaves 439 ps at the RE input and 234 ps at the decoder for the input
+buffer and the wire to the port flop. On an output, the clock insertion
+delay of the port flop, its clock to output and the wire to the pin share
+the time left less the uncertainty, which is 259 ps at the decoder. Each
+decoder port therefore has one flop and one buffer between its pin and any
+logic, and its flops sit at the east pins. ``m_axis_llr_tready`` is the one
+input without a port flop. It selects between holding and loading at the
+74 output flops of the stream, and its 234 ps cover a small buffer tree and
+the select of each flop. APB accesses leave 2.1 ns after uncertainty for
+the address decode and the read multiplexer.
+
+Memories and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the 10% derate the SRAM clock to output becomes 240 ps and setup and
+hold become 55 ps. The register behind a macro output then has about 520 ps
+for the wire, and the hold buffers at a macro input must supply 55 ps plus the
+hold uncertainty at FF.
+
+The accumulator file is the likely home of the critical paths and of
+congestion. Four 32:1 read multiplexers of 40 bits and the write data of
+eight lanes meet beside it. A read is one stage from an entry flop through
+its multiplexer to the read register at the fence edge. A write is one stage
+from the lane's output register through the write port's selection to the
+entry flop. The cell area of the file and its worst read and write slack
+are reported from the routed database.
+
+Scan
+----
+
+Every flop except the synchronizer and reset synchronizer flops is a scan
+flop (``SDFH``). The functional flops are exchanged for scan flops in the
+database after floorplanning. The flops form 12 chains, each within 5% of
+the mean length of about 750 flops, stitched by location after global
+placement from ``scan_in[i]`` to ``scan_out[i]``. The scan ports sit on the
+south edge. The RTL ties ``scan_out`` low, and stitching connects it.
+
+Where a chain passes between ``pclk`` and ``clk`` flops, a ``DLLx1`` lockup
+latch follows the last flop of the launching domain. It is clocked by that
+domain's clock and is transparent while the clock is low, so the first flop
+of the other domain sees the data for half a cycle longer and the skew
+between the two trees cannot break hold in shift.
+
+``scan_en`` drives the scan enable of every flop and the test enable of
+every clock gate, which keeps the gated clocks running during shift. It is
+buffered so that it meets the Liberty slew limit at 100 MHz.
+
+The chain order is written as a scan DEF. The flops between two domain
+changes form a segment that placement may reorder, and each lockup latch
+keeps its place between its two segments.
+
+Sizing
+------
+
+SEGMENTS, the number of frequency segments per hypothesis, sets the size of
+the correlator. It is 4 as planned, and any value from 2 to 6 is allowed. It
+is set once, after the first synthesis and before RTL freeze, because the
+outline and the fence are fixed at freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SEGMENTS
+     - File entries
+     - Read multiplexer
+     - DMRS counts N_s
+     - Shortest run (beats)
+     - Decision tail (cycles)
+     - Estimate copy (cycles)
+   * - 2
+     - 16
+     - 16:1
+     - 72, 72
+     - 6
+     - 17
+     - 1
+   * - 3
+     - 24
+     - 24:1
+     - 52, 40, 52
+     - 6
+     - 20
+     - 1
+   * - 4
+     - 32
+     - 32:1
+     - 42, 30, 30, 42
+     - 6
+     - 21
+     - 1
+   * - 5
+     - 40
+     - 40:1
+     - 36, 24, 24, 24, 36
+     - 6
+     - 24
+     - 2
+   * - 6
+     - 48
+     - 48:1
+     - 30, 22, 20, 20, 22, 30
+     - 1
+     - 26
+     - 2
+
+The file holds eight entries of 40 bits per segment, and its area grows with
+SEGMENTS from about 1,680 µm² at 4. A setting other than 4 redraws the fence
+so that the file again fills 60% of it at the start, which is about 4,200 µm²
+at 6.
+
+The metric reads four entries per cycle, so it needs 2 x SEGMENTS read
+cycles and the tail is 13 + 2 x SEGMENTS cycles. At 3, 5 and 6 segments the
+entries of one hypothesis span two read cycles, and a second adder stage
+joins the two partial sums, which adds one cycle. At 6 segments the tail
+takes the whole budget of 26 cycles. The estimate copy takes one cycle for
+every four entries of the winner, and the equalizer keeps SEGMENTS estimates
+for each half.
+
+The lanes are the same at every setting, except for their write-back. A run
+of at least 6 beats in one segment covers the four write cycles of a segment
+change. At 6 segments symbol 2 has runs of a single beat (subcarrier groups
+10 and 11, and 48 and 49), so write-backs fall due faster than the two ports
+take them. Each lane therefore has a write-back queue of three sums, and the
+ingest stalls while a queue is full. Only at 4 segments does a beat hold REs
+of two segments, because a segment holds an odd number (15) of subcarrier
+groups.
+
 Signal processing
 -----------------
 
@@ -57,8 +816,8 @@ the product with the conjugate of the unscaled DMRS symbol is
 For each hypothesis h and segment s, the sums A_I(h, s) and A_Q(h, s) add tI
 and tQ over the DMRS REs of segment s in beat order. Each beat's terms of one
 segment are added first, and the result is added to the running sum with
-``sat(., 20)``. With 12-bit samples the largest magnitude is 84 * 4096 =
-344,064 at 2 segments, so the saturation is never reached at 2 to 6 segments.
+``sat(., 20)``. With 12-bit samples the largest magnitude is 72 * 4096 =
+294,912 at 2 segments, so the saturation is never reached at 2 to 6 segments.
 
 Decision
 ~~~~~~~~

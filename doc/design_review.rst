@@ -1,0 +1,192 @@
+Llanfyllin-SSBS design review
+=============================
+
+The plan of the block was reviewed against its requirements before design
+work began. The review worked concrete cases through the plan step by step:
+ordinary operation, limits, errors and mode changes, area and pin counts
+against the floorplan, timing budgets across boundaries and corners, and the
+clock and power plans. It recomputed the plan's budgets and kept only faults
+that a failing case shows. Findings DR1 to DR11 come from that review. The
+plan as fixed was reviewed again for the streams, verdicts, window
+boundaries and resets, which gave DR12 to DR17. Lesser points were corrected
+in the plan and have no row.
+
+The last column names the testbench run by its plusargs, or the flow or
+sign-off run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - A candidate at index 5 is detected with hypothesis 5 while a
+       per-window register gives a scrambling offset of 0. About half of
+       its LLRs keep the wrong sign and the CRC fails. With Q = 1, seven of
+       eight combined occasions add noise.
+     - high
+     - The offset is 864 times the detected hypothesis, from eight
+       scrambling start states computed at START. The per-window offset is
+       removed.
+     - ``test=qcl`` (occasions of different hypotheses in one entry),
+       ``test=workload`` (all eight hypotheses against the model)
+   * - DR2
+     - With Q = 1 a window ends with entry 0 in payload group 0 and no
+       pass. The first group-0 occasion of the next window is added to it.
+       After a core reset a stale group matches and LLRs are added to
+       undefined SRAM contents.
+     - high
+     - Every entry has a valid bit, cleared at START and by a core reset.
+       An invalid entry or one of another group is restarted.
+     - ``test=qcl`` (two windows in a row), ``test=core_reset`` (the first
+       stream after the reset equals its occasion's own LLRs)
+   * - DR3
+     - A START ends with OKAY a few ns after ``rst_n`` falls, because
+       ``pclk`` has not yet seen the reset, and is lost. A ``presetn``
+       pulse during a window resets the ``pclk`` copy of BUSY to 0, and a
+       configuration write is accepted while the core is busy.
+     - high
+     - The ``pclk`` copies of BUSY and CORE_RESET reset to 1. A START holds
+       ``apb_pready`` low until the core takes it and ends with an error if
+       the core enters reset first.
+     - ``test=core_reset``, ``test=apb_reset`` (each reset alone in
+       mid-window, APB access in the first cycle after it),
+       ``test=registers`` (configuration write while busy)
+   * - DR4
+     - A late pass of the previous window, arriving before any stream of
+       the new one, ends the new window. A decoder that never answers keeps
+       the block busy until reset. A verdict pending across a core reset is
+       accepted in the first cycle after it.
+     - high
+     - The core counts unanswered streams, clears the count at START and
+       by a core reset, and records a verdict only while the count is above
+       zero. Other verdicts are counted as unasked. A verdict timeout ends
+       the wait. The decoder must reset with ``rst_n``.
+     - ``test=decoder`` (unasked verdict, missing verdict ended by the
+       timeout), ``test=core_reset`` (verdict offered in the first cycle
+       after the reset)
+   * - DR5
+     - ``SDFHx1`` (LVT, SS) has 73 ps from clock to output and 25 ps of
+       setup. A stage of 650 ps of logic needs 1.05 x (73 + 650) + 25 + 25
+       = 809 ps of the 813.8 ps period, before any clock-path derate.
+     - high
+     - At most 600 ps of logic and wire per stage, which leaves 57 ps for
+       clock-path derate and skew.
+     - placed timing at SS in the flow through global placement (CI), setup
+       and hold in the sign-off run
+   * - DR6
+     - Two CRC verdicts three ``clk`` cycles apart toggle an event line
+       twice within one ``pclk`` period. Both are lost, a pass among them,
+       or one is recorded twice.
+     - medium
+     - Every record crosses by request and acknowledge. The next record and
+       ``crc_ready`` wait for the acknowledge.
+     - ``test=decoder`` (verdicts in consecutive cycles, every record and
+       interrupt checked on the APB side)
+   * - DR7
+     - At 6 segments symbol 2 has one-beat runs, so 16 write cycles fall
+       due in 12 beats. Reading one hypothesis per cycle gives a 29-cycle
+       tail, and six winner entries cannot be copied in one cycle through
+       four read ports.
+     - medium
+     - The metric reads four entries per cycle in hypothesis order, the
+       copy takes one cycle per four entries, and each lane has a
+       write-back queue of three sums, with the ingest stalled while one is
+       full.
+     - ``test=workload`` (decision cycles at the chosen SEGMENTS, results
+       against the model)
+   * - DR8
+     - 1,680 µm² of file cells in an exclusive fence of 2,400 µm² start at
+       70% and reach 76 to 87% after the usual growth of 8 to 24%, while
+       the repair and clock buffers of the file's nets must stay outside.
+     - medium
+     - An inclusive fence of about 2,790 µm², at most 60% full at the
+       start.
+     - fence and area report on the routed database in the sign-off run
+       (file cells inside the region, area, worst read and write slack)
+   * - DR9
+     - The lanes region covers 368 µm² of RE buffer half 1 and its halo,
+       the combiner logic covers 850 µm² of the file's fence, and the LLR
+       output and APB regions share 486 µm².
+     - low
+     - The region table is redrawn without overlaps.
+     - floorplan check in CI (regions, keep-outs, pin sides, macro
+       orientation)
+   * - DR10
+     - On a flat channel segments 0 and 3 sum 42 DMRS and segments 1 and 2
+       sum 30. The LLRs of 252 data REs come out 1.4 times those of the
+       other 180 and saturate first.
+     - low
+     - The estimate copy scales each segment by K_s, which evens out the
+       DMRS counts, with round half up.
+     - ``test=saturation`` (flat channel, results against the model)
+   * - DR11
+     - The locked ceiling of 100,000 cells is read as a relaxed target,
+       twice the estimate of 50,000 placed cells.
+     - none
+     - No change. 50,000 is an estimate of placed cells, and SEGMENTS sets
+       the size. The ceiling only stops a synthesis that runs away, and
+       synthesis settings alone move the count by half.
+     - placed cell count against 50,000 in the targets table of the README
+   * - DR12
+     - A late verdict of the previous window arrives after the first
+       stream of the new window has ended. It is credited to that stream,
+       so its pass or fail is recorded for the wrong occasion.
+     - high
+     - Every stream carries a tag in ``m_axis_llr_tuser[7:3]`` that counts
+       streams modulo 32 across windows. The decoder echoes it in
+       ``crc_data[12:8]``, and a verdict is recorded only when its tag is
+       that of the oldest unanswered stream.
+     - ``test=decoder`` (verdict with an earlier window's tag after START)
+   * - DR13
+     - The candidate index joins ``s_axis_re_tuser[4:3]`` to the detected
+       hypothesis. The receiver times candidate 8 as 7, the search detects
+       hypothesis 0, and the index becomes 0. The occasion goes to the
+       wrong payload group and QCL entry.
+     - high
+     - The index is the value with the detected three LSBs that lies
+       nearest to the receiver's index, the lower one on a tie.
+     - ``test=qcl`` (receiver index one off around multiples of eight)
+   * - DR14
+     - ``m_axis_llr_tready`` passes a port flop, so the output flops learn
+       of a transfer one cycle after it. With no logic between those flops
+       and the pins, they cannot both hold a beat while the decoder stalls
+       and present the next beat right after a transfer. Beats are repeated
+       or lost, and no correct AXI4-Stream source can be built.
+     - high
+     - ``m_axis_llr_tready`` drives the hold or load select of the output
+       flops directly, without a port flop.
+     - ``test=decoder`` (random ``m_axis_llr_tready``, protocol checks on
+       every beat), decoder port timing in the sign-off run
+   * - DR15
+     - A window that ends on a pass leaves the rest of its candidates
+       waiting at the FFT. The next window takes those beats as its own
+       first candidates and combines them.
+     - high
+     - After START the ingest accepts and discards beats until one arrives
+       with ``s_axis_re_tuser[5]`` high, which is the first beat of the
+       window. The FFT must mark the first beat of every window.
+     - ``test=window_mark``
+   * - DR16
+     - A candidate whose TLAST never comes, with no beat after it, leaves
+       the ingest waiting and the window busy until a core reset.
+     - high
+     - An input timer counts the cycles with ``s_axis_re_tready`` high and
+       ``s_axis_re_tvalid`` low, restarts at every accepted beat, and ends
+       the window with reason INPUT_TIMEOUT when it reaches
+       ``INPUT_TIMEOUT``.
+     - ``test=malformed``
+   * - DR17
+     - A core reset in the middle of a record handshake clears the record
+       data registers while ``pclk`` captures them. The APB side can store
+       a mix of old and reset values.
+     - medium
+     - The record data registers have no reset and are loaded only while
+       the crossing is idle on both sides (request and synchronized
+       acknowledge low).
+     - ``test=core_reset`` (reset around a record handshake), clock-domain
+       crossing check in the sign-off run
