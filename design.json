@@ -11,6 +11,7 @@
     "rtl/ssbs_search_control.sv",
     "rtl/ssbs_ingest.sv",
     "rtl/ssbs_dmrs_generator.sv",
+    "rtl/ssbs_correlator_schedule.sv",
     "rtl/ssbs_correlator_lane.sv",
     "rtl/ssbs_accumulator_file.sv",
     "rtl/ssbs_metric.sv",
@@ -34,7 +35,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=combining", "+test=decoder", "+test=malformed",
+                 "+test=registers", "+test=resets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ssbs_model.py",
