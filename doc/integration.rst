@@ -44,8 +44,10 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
-low and may be asserted asynchronously. Each must be held low for at least 4
-cycles of its own clock with that clock running. Both clocks should run
+low and may be asserted asynchronously. ``rst_n`` must be held low for at
+least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, each
+with its clock running. The longer core reset lets the APB side see it
+through its synchronizer, so a START cannot complete across a core reset. Both clocks should run
 while either reset is low, because each domain learns of the other's reset
 through a synchronizer in its own clock.
 

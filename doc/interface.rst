@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - core reset, active low, held low for at least 4 ``clk`` cycles
+     - core reset, active low, held low for at least 16 ``clk`` cycles
    * - ``pclk``
      - in
      - 1
@@ -185,7 +185,9 @@ Ports
      - scan
      - chain outputs
 
-Every output except ``scan_out`` is driven from a flop. Every input is
+Every output is driven from a flop, except ``scan_out`` and the APB
+outputs ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, which are
+selected from flops in the access phase. Every input is
 registered before any logic, except ``m_axis_llr_tready``, which selects
 directly between holding and loading the LLR output flops (see "LLR
 output"), ``scan_en`` and the two resets.
@@ -234,7 +236,8 @@ Acceptance:
   ``COUNTS.MALFORMED`` and produces no LLRs, even when its decision has
   already been announced. Every candidate end, malformed or not, counts
   towards ``SEARCH.CANDIDATES``.
-- The window accepts no beat after its last candidate end.
+- The window accepts no beat after its last candidate end, except that
+  one more beat can be accepted and discarded when that end is malformed.
 
 LLR output
 ----------
@@ -296,7 +299,9 @@ and ``s_axis_re_tvalid`` is low, and restarts at every accepted beat. At an
 end by PASS or INPUT_TIMEOUT, a stream in progress finishes with its last
 beat, no new stream starts, and candidates not yet streamed are discarded.
 A candidate cut off by such an end is counted in neither MALFORMED nor
-DETECTED.
+DETECTED, and a decision that falls after the end is neither recorded nor
+pulsed on ``status_decision``. PASS_ENTRY and PASS_TAG hold the latest
+recorded pass.
 ``status_busy`` and ``STATUS.BUSY`` fall when the window has ended.
 
 Registers
