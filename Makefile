@@ -1,0 +1,99 @@
+DESIGN := ssbs
+BUILD ?= build
+RUN := $(BUILD)/$(DESIGN)
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+
+export DESIGN_NAME := $(DESIGN)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export RUN_DIR := $(abspath $(RUN))
+export NUM_CORES
+export FLOW_SDC := $(abspath constraints/ssbs_flow.sdc)
+
+.PHONY: synth floorplan grid scan place detail early check clean FORCE
+synth: $(RUN)/synth.v
+floorplan: $(RUN)/floorplan.odb
+grid: $(RUN)/grid.odb
+scan: $(RUN)/scan.odb
+place: $(RUN)/place.odb
+detail: $(RUN)/detail.odb
+
+# stage hashes
+# A stage's hash covers the content of its inputs and the hash of the stage before
+# it. The file is rewritten only when that content changes, so a stage is redone
+# when its inputs change, not when they are merely touched.
+HASH := $(RUN)/hash
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SDC_FILES := $(filter-out %_func.sdc %_shift.sdc,$(SDC_FILES))
+inputs_synth := design.json flow/config.mk $(RTL_FILES)
+inputs_floorplan := flow/common.tcl flow/floorplan.tcl $(FLOW_SDC_FILES) $(HASH)/synth
+inputs_grid := flow/common.tcl flow/power_grid.tcl $(HASH)/floorplan
+inputs_scan := flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES) $(HASH)/grid
+inputs_place := flow/common.tcl flow/place.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/scan
+inputs_detail := flow/common.tcl flow/detail.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/place
+
+$(HASH)/floorplan: $(HASH)/synth
+$(HASH)/grid: $(HASH)/floorplan
+$(HASH)/scan: $(HASH)/grid
+$(HASH)/place: $(HASH)/scan
+$(HASH)/detail: $(HASH)/place
+
+$(HASH)/%: FORCE
+	@mkdir -p $(@D)
+	@cat $(inputs_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis by ORFS
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(RUN_DIR)/orfs \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+ORFS_RESULTS = $(RUN_DIR)/orfs/results/asap7/$(DESIGN)/base
+ORFS_REPORTS = $(RUN_DIR)/orfs/reports/asap7/$(DESIGN)/base
+
+$(RUN)/synth.v: $(HASH)/synth
+	@mkdir -p $(RUN)/reports
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(RUN)/reports/synth_stat.txt
+
+# own stages, each from the database of the one before
+STAGE = @mkdir -p $(RUN)/logs && $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/$(basename $(@F)).log
+TIMING = STAGE=$(basename $(@F)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
+
+$(RUN)/floorplan.odb: $(HASH)/floorplan | $(RUN)/synth.v
+	$(STAGE) flow/floorplan.tcl
+
+$(RUN)/grid.odb: $(HASH)/grid | $(RUN)/floorplan.odb
+	$(STAGE) flow/power_grid.tcl
+
+$(RUN)/scan.odb: $(HASH)/scan | $(RUN)/grid.odb
+	$(STAGE) flow/scan_swap.tcl
+
+# The stitch adds lockup latches that the constraints name, so the placed database
+# is timed in fresh sessions.
+$(RUN)/place.odb: $(HASH)/place | $(RUN)/scan.odb
+	$(STAGE) flow/place.tcl
+	MODE=flow $(TIMING) -log $(RUN)/logs/place_flow.log flow/report_timing.tcl
+	MODE=func $(TIMING) -log $(RUN)/logs/place_func.log flow/report_timing.tcl
+
+$(RUN)/detail.odb: $(HASH)/detail | $(RUN)/place.odb
+	$(STAGE) flow/detail.tcl
+	MODE=func $(TIMING) -log $(RUN)/logs/detail_func.log flow/report_timing.tcl
+	MODE=shift $(TIMING) -log $(RUN)/logs/detail_shift.log flow/report_timing.tcl
+
+# constraints and taps of the placed database against the limits
+early: $(RUN)/place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RUN)/place.odb --out $(BUILD)/signoff/$(DESIGN).early
+
+# floorplan and scan targets of the placed database
+CHECK_DB ?= $(RUN)/place.odb
+check: $(RUN)/place.odb
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(RUN)
