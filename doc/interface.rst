@@ -298,8 +298,8 @@ The input timer counts ``clk`` cycles in which ``s_axis_re_tready`` is high
 and ``s_axis_re_tvalid`` is low, and restarts at every accepted beat. At an
 end by PASS or INPUT_TIMEOUT, a stream in progress finishes with its last
 beat, no new stream starts, and candidates not yet streamed are discarded.
-A candidate cut off by such an end is counted in neither MALFORMED nor
-DETECTED, and a decision that falls after the end is neither recorded nor
+A candidate cut off by such an end is not counted in MALFORMED, is counted
+in DETECTED only if its decision came before the end, and a decision that falls after the end is neither recorded nor
 pulsed on ``status_decision``. PASS_ENTRY and PASS_TAG hold the latest
 recorded pass.
 ``status_busy`` and ``STATUS.BUSY`` fall when the window has ended.
@@ -419,7 +419,7 @@ Results, counters and events reach the registers as records that cross from
 ``clk`` to ``pclk`` one at a time. A record is visible to a read at most 16
 ``pclk`` cycles after the core event, and the ``pclk`` side applies records
 in the order of their events. The core takes a START only when no record is
-waiting or crossing, and ``STATUS.BUSY`` falls only after the record of the
+waiting or crossing and no accepted verdict is still to be judged, and ``STATUS.BUSY`` falls only after the record of the
 window's end has been applied, so every record of a window lands before the
 next START ends.
 
@@ -453,8 +453,11 @@ Where requests meet
    * - Verdict and the end of a stream in one cycle
      - The verdict is matched against the streams unanswered before the
        cycle.
-   * - Verdict and START in one cycle
-     - The verdict is judged after the count is cleared, so it is unasked.
+   * - Verdict and START
+     - A verdict accepted at the port before the core takes the START is
+       judged and recorded in the old window, and the START waits for it.
+       A verdict accepted in the cycle in which the core takes the START
+       is judged after the count is cleared, so it is unasked.
    * - Decision of a candidate and its later malformed end
      - The decision, its record and ``status_decision`` stand; the
        candidate produces no LLRs.
@@ -482,6 +485,7 @@ drops records while the APB side is in reset, and ``crc_ready`` stays high
 for verdicts as if records were taken.
 
 The first access after either reset ends is handled as in normal
-operation: an APB access in the first ``pclk`` cycle after ``presetn``
-rises sees the reset values, and a beat offered in the first ``clk`` cycle
+operation. ``presetn`` passes a two-stage synchronizer, so an APB access in
+the first ``pclk`` cycle after ``presetn`` rises waits with ``apb_pready``
+low for up to two cycles and then sees the reset values, and a beat offered in the first ``clk`` cycle
 after the core leaves reset is not accepted, since no window is active.

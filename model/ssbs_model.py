@@ -1,6 +1,6 @@
 from functools import lru_cache
 
-SEGMENTS = 4
+SEGMENTS = 2
 HYPOTHESES = 8
 DMRS_RES = 144
 DATA_RES = 432

@@ -38,12 +38,17 @@ for cell_id in (0, 17, 1007):
     check(len(long_run) == 864 * 8, "scrambling length")
 
 # segment counts and scales
-check(model.dmrs_counts() == [42, 30, 30, 42], "DMRS counts per segment")
-check(model.estimate_scales() == [183, 256, 256, 183], "estimate scales")
-data_counts = [0] * 4
-for n in range(model.DATA_RES):
-    data_counts[model.data_segment(n)] += 1
-check(data_counts == [126, 90, 90, 126], "data REs per segment")
+expected_counts = {
+    2: ([72, 72], [256, 256], [216, 216]),
+    4: ([42, 30, 30, 42], [183, 256, 256, 183], [126, 90, 90, 126]),
+}
+for segments, (dmrs, scales, data) in expected_counts.items():
+    check(model.dmrs_counts(segments) == dmrs, f"DMRS counts per segment at {segments} segments")
+    check(model.estimate_scales(segments) == scales, f"estimate scales at {segments} segments")
+    data_counts = [0] * segments
+    for n in range(model.DATA_RES):
+        data_counts[model.data_segment(n, segments)] += 1
+    check(data_counts == data, f"data REs per segment at {segments} segments")
 
 # candidate index near multiples of eight
 for hypothesis, receiver, expected in ((7, 8, 7), (3, 12, 11), (3, 7, 3), (7, 19, 15), (2, 31, 18), (0, 0, 0)):

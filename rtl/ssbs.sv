@@ -170,6 +170,7 @@ module ssbs
   logic [2:0] stream_end_entry;
   logic [4:0] stream_end_tag;
   logic       verdict_hold;
+  logic       verdict_idle;
   logic       verdict_recorded;
   logic       verdict_pass;
   logic [2:0] verdict_entry;
@@ -270,6 +271,7 @@ module ssbs
     .stream_end_entry       (stream_end_entry),
     .stream_end_tag         (stream_end_tag),
     .verdict_hold           (verdict_hold),
+    .verdict_idle           (verdict_idle),
     .verdict_recorded       (verdict_recorded),
     .verdict_pass           (verdict_pass),
     .verdict_entry          (verdict_entry),
@@ -449,6 +451,7 @@ module ssbs
     .stream_end_entry      (stream_end_entry),
     .stream_end_tag        (stream_end_tag),
     .verdict_hold          (verdict_hold),
+    .verdict_idle          (verdict_idle),
     .verdict_recorded      (verdict_recorded),
     .verdict_pass          (verdict_pass),
     .verdict_entry         (verdict_entry),

@@ -38,6 +38,7 @@ module ssbs_llr_output
   output logic [2:0]  stream_end_entry,
   output logic [4:0]  stream_end_tag,
   input  logic        verdict_hold,
+  output logic        verdict_idle,
   output logic        verdict_recorded,
   output logic        verdict_pass,
   output logic [2:0]  verdict_entry,
@@ -298,6 +299,9 @@ module ssbs_llr_output
 
   assign judged = {match, crc_pass_port, tag_entry[oldest_tag], oldest_tag};
   assign issue = queue_valid[0] && !verdict_hold && (holdoff == '0);
+
+  // no verdict between the pin and its record pulse
+  assign verdict_idle = !verdict_taken && (queue_valid == '0) && !verdict_recorded && !verdict_unasked;
 
   always_comb begin
     queue_valid_next = issue ? {1'b0, queue_valid[1]} : queue_valid;

@@ -1,7 +1,7 @@
 package ssbs_pkg;
 
   // sizing
-  localparam int SEGMENTS = 4;
+  localparam int SEGMENTS = 2;
   localparam int HYPOTHESES = 8;
   localparam int SAMPLE_WIDTH = 12;
   localparam int RE_WIDTH = 2 * SAMPLE_WIDTH;

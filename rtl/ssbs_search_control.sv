@@ -67,6 +67,7 @@ module ssbs_search_control
   input  logic [2:0]              stream_end_entry,
   input  logic [4:0]              stream_end_tag,
   output logic                    verdict_hold,
+  input  logic                    verdict_idle,
   input  logic                    verdict_recorded,
   input  logic                    verdict_pass,
   input  logic [2:0]              verdict_entry,
@@ -113,8 +114,9 @@ module ssbs_search_control
   logic start_take;
   logic window_begin;
 
+  // a verdict judged before the window begins is counted in the old window
   assign start_take   = request_synced & !start_acknowledge
-                      & !record_request & !acknowledge_synced & !dirty;
+                      & !record_request & !acknowledge_synced & !dirty & verdict_idle;
   assign window_begin = start_take & start_armed & !core_busy;
 
   // a request that was already high when the core left reset is answered without a window
