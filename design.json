@@ -36,7 +36,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=combining", "+test=decoder", "+test=malformed",
-                 "+test=registers", "+test=resets"]
+                 "+test=registers", "+test=resets", "+test=races", "+test=verdict_start"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ssbs_model.py",

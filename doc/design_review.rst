@@ -32,8 +32,8 @@ sign-off run that covers the finding.
      - The offset is 864 times the detected hypothesis, from eight
        scrambling start states computed at START. The per-window offset is
        removed.
-     - ``test=qcl`` (occasions of different hypotheses in one entry),
-       ``test=workload`` (all eight hypotheses against the model)
+     - ``test=combining`` (occasions of different hypotheses in one entry
+       at Q = 1), ``test=workload`` (all eight hypotheses against the model)
    * - DR2
      - With Q = 1 a window ends with entry 0 in payload group 0 and no
        pass. The first group-0 occasion of the next window is added to it.
@@ -42,8 +42,8 @@ sign-off run that covers the finding.
      - high
      - Every entry has a valid bit, cleared at START and by a core reset.
        An invalid entry or one of another group is restarted.
-     - ``test=qcl`` (two windows in a row), ``test=core_reset`` (the first
-       stream after the reset equals its occasion's own LLRs)
+     - ``test=combining`` (two windows in a row at Q = 1), ``test=resets``
+       (the first stream after a core reset equals its occasion's own LLRs)
    * - DR3
      - A START ends with OKAY a few ns after ``rst_n`` falls, because
        ``pclk`` has not yet seen the reset, and is lost. A ``presetn``
@@ -53,9 +53,10 @@ sign-off run that covers the finding.
      - The ``pclk`` copies of BUSY and CORE_RESET reset to 1. A START holds
        ``apb_pready`` low until the core takes it and ends with an error if
        the core enters reset first.
-     - ``test=core_reset``, ``test=apb_reset`` (each reset alone in
-       mid-window, APB access in the first cycle after it),
-       ``test=registers`` (configuration write while busy)
+     - ``test=resets`` (core reset in mid-stream, core reset during a
+       START, APB reset in mid-window with an access in the first cycle
+       after it), ``test=registers`` (first access after an APB reset,
+       configuration write while busy)
    * - DR4
      - A late pass of the previous window, arriving before any stream of
        the new one, ends the new window. A decoder that never answers keeps
@@ -67,8 +68,9 @@ sign-off run that covers the finding.
        zero. Other verdicts are counted as unasked. A verdict timeout ends
        the wait. The decoder must reset with ``rst_n``.
      - ``test=decoder`` (unasked verdict, missing verdict ended by the
-       timeout), ``test=core_reset`` (verdict offered in the first cycle
-       after the reset)
+       timeout), ``test=resets`` (verdict held through the core reset and
+       offered in the first cycle after it), ``test=verdict_start`` (pass
+       for the last window's stream offered around START)
    * - DR5
      - ``SDFHx1`` (LVT, SS) has 73 ps from clock to output and 25 ps of
        setup. A stage of 650 ps of logic needs 1.05 x (73 + 650) + 25 + 25
@@ -123,7 +125,7 @@ sign-off run that covers the finding.
      - low
      - The estimate copy scales each segment by K_s, which evens out the
        DMRS counts, with round half up.
-     - ``test=saturation`` (flat channel, results against the model)
+     - ``test=combining`` (flat channel, results against the model)
    * - DR11
      - The locked ceiling of 100,000 cells is read as a relaxed target,
        twice the estimate of 50,000 placed cells.
@@ -150,7 +152,8 @@ sign-off run that covers the finding.
      - high
      - The index is the value with the detected three LSBs that lies
        nearest to the receiver's index, the lower one on a tie.
-     - ``test=qcl`` (receiver index one off around multiples of eight)
+     - ``test=registers`` (receiver index one off around multiples of
+       eight)
    * - DR14
      - ``m_axis_llr_tready`` passes a port flop, so the output flops learn
        of a transfer one cycle after it. With no logic between those flops
@@ -170,7 +173,8 @@ sign-off run that covers the finding.
      - After START the ingest accepts and discards beats until one arrives
        with ``s_axis_re_tuser[5]`` high, which is the first beat of the
        window. The FFT must mark the first beat of every window.
-     - ``test=window_mark``
+     - ``test=registers`` (beats left over after a stop on pass are
+       discarded until the next window's mark)
    * - DR16
      - A candidate whose TLAST never comes, with no beat after it, leaves
        the ingest waiting and the window busy until a core reset.
@@ -188,5 +192,6 @@ sign-off run that covers the finding.
      - The record data registers have no reset and are loaded only while
        the crossing is idle on both sides (request and synchronized
        acknowledge low).
-     - ``test=core_reset`` (reset around a record handshake), clock-domain
+     - ``test=resets`` (core resets swept across a decision's record
+       handshake), clock-domain
        crossing check in the sign-off run

@@ -98,6 +98,12 @@ class Plan:
                                     | (form << 24) | (end << 32))
             beats.extend(expand(self.pool[signal], receiver, form, end))
         outcome = model.run_window(beats, config)
+        if config.get("cut_before_decision"):
+            # the input timeout ends the window before the open candidate's decision
+            last = model.split_candidates(beats, config["candidates"])[-1]
+            expect(not last[3] and len(last[0]) >= model.DMRS_BEATS, "cut-off candidate needs its DMRS beats")
+            dropped = outcome["decisions"].pop()
+            outcome["detected"] -= int(dropped["detected"])
 
         payloads = config.get("payloads", {})
         first_decision = len(self.decisions)
@@ -144,9 +150,7 @@ class Plan:
 def expand(signal, receiver, form, end):
     beats = []
     length = model.CANDIDATE_BEATS
-    if form == FORM_EARLY:
-        length = end
-    elif form == FORM_LATE:
+    if form in (FORM_EARLY, FORM_LATE) or (form == FORM_MISSING and end):
         length = end
     for beat in range(1, length + 1):
         data = signal[(beat - 1) % model.CANDIDATE_BEATS]
@@ -345,6 +349,42 @@ def build():
     # gaps longer in sum than the input timeout, each one shorter
     pbch_window(plan, rng, "gapped input", config_for(64, 2, 3, verdict_timeout=6000, input_timeout=200),
                 [5, 6, 7], 170.0, 90.0)
+
+    # later windows draw from their own generator, so the ones above stay as they are
+    rng = random.Random(4409)
+
+    # candidates that end right after their DMRS beats, for decision records behind a slow crossing
+    cell_id = 321
+    config = config_for(cell_id, 8, 5)
+    payloads = config.setdefault("payloads", payloads_for(rng))
+    short = []
+    for position, index in enumerate([0, 1, 2, 3, 4]):
+        if position == 2:
+            signal = plan.add_signal(noise_candidate(rng, 160.0))
+        else:
+            signal = plan.add_signal(pbch_candidate(rng, cell_id, index, payloads[0], 170.0, 90.0))
+        short.append((signal, index, FORM_EARLY, 72 + 2 * position, False))
+    outcome = plan.add_window("short candidates", config, short)
+    expect([d["detected"] for d in outcome["decisions"]] == [True, True, False, True, True],
+           "short candidates: one undetected among them")
+
+    # a malformed candidate, then one cut off by the input timeout before its decision
+    cell_id = 322
+    config = config_for(cell_id, 8, 3, input_timeout=8, cut_before_decision=True)
+    payloads = config.setdefault("payloads", payloads_for(rng))
+    signals = [plan.add_signal(pbch_candidate(rng, cell_id, index, payloads[0], 170.0, 90.0)) for index in (5, 6)]
+    outcome = plan.add_window("cut off", config, [(signals[0], 5, FORM_EARLY, 100, False),
+                                                  (signals[1], 6, FORM_MISSING, 72, False)])
+    expect(len(outcome["decisions"]) == 1 and outcome["malformed"] == 1, "cut off: one decision, one malformed")
+
+    # the most candidate ends that a window can count, all of them malformed
+    signal = short[0][0]
+    outcome = plan.add_window("malformed limit", config_for(323, 8, 20),
+                              [(signal, index, FORM_EARLY, 1, False) for index in range(20)])
+    expect(outcome["malformed"] == 20 and not outcome["decisions"], "malformed limit")
+
+    # one occasion, then an input timeout with its stream unanswered
+    pbch_window(plan, rng, "verdict at start", config_for(324, 8, 2, input_timeout=800), [3], 170.0, 90.0)
     return plan
 
 

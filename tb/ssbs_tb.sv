@@ -66,6 +66,10 @@ module ssbs_tb;
   localparam int WINDOW_AFTER_STOP        = 26;
   localparam int WINDOW_FLAT_CHANNEL      = 27;
   localparam int WINDOW_GAPPED_INPUT      = 28;
+  localparam int WINDOW_SHORT_CANDIDATES  = 29;
+  localparam int WINDOW_CUT_OFF           = 30;
+  localparam int WINDOW_MALFORMED_LIMIT   = 31;
+  localparam int WINDOW_VERDICT_AT_START  = 32;
 
   // decoder pass policies
   localparam int PASS_MODEL = 0;
@@ -112,10 +116,12 @@ module ssbs_tb;
     forever #(clk_half_ns) clk = !clk;
   end
 
+  real pclk_half_ns = 2.0;
+
   // the odd start keeps pclk edges away from clk edges
   initial begin
     #1.377;
-    forever #2.0 pclk = !pclk;
+    forever #(pclk_half_ns) pclk = !pclk;
   end
 
   int edge_count = 0;
@@ -289,7 +295,8 @@ module ssbs_tb;
       mark = descriptor[21];
       form = int'(descriptor[25:24]);
       end_beat = int'(descriptor[40:32]);
-      length = (form == FORM_EARLY || form == FORM_LATE) ? end_beat : CANDIDATE_BEATS;
+      length = (form == FORM_EARLY || form == FORM_LATE || (form == FORM_MISSING && end_beat != 0))
+             ? end_beat : CANDIDATE_BEATS;
       for (int beat = 1; beat <= length; beat++) begin
         case (form)
           FORM_NORMAL:  last = (beat == CANDIDATE_BEATS);
@@ -394,6 +401,7 @@ module ssbs_tb;
   bit  apb_in_reset = 1'b0;
   bit  flush_request = 1'b0;
   bit  window_ended = 1'b0;
+  int  busy_rise_edge = -1;
 
   function automatic void clear_scoreboard();
     unanswered_head = 0;
@@ -653,6 +661,8 @@ module ssbs_tb;
       waiting_mark = 1'b0;
       window_ended = 1'b1;
     end
+    if (status_busy === 1'b1 && !busy_before)
+      busy_rise_edge = edge_count;
     busy_before = status_busy === 1'b1;
 
     // core reset
@@ -746,32 +756,63 @@ module ssbs_tb;
     end
   end
 
+  // first pclk edge with irq high since the monitor was cleared
+  int irq_seen_edge = -1;
+
+  always @(negedge pclk)
+    if (irq === 1'b1 && irq_seen_edge < 0)
+      irq_seen_edge = pclk_edge_count;
+
   // APB master
+  // transfers run in this one process, so the simulator builds their code once instead of at every call
+  localparam int EXPECT_ANY   = 0;
+  localparam int EXPECT_OKAY  = 1;
+  localparam int EXPECT_ERROR = 2;
+  localparam int EXPECT_VALUE = 3;
+
   logic [31:0] apb_data;
   logic        apb_error;
   int          apb_waits;
+  int          apb_access_edge;
+  int          start_setup_edge = -1;
 
-  // a transfer whose setup phase begins at the next falling pclk edge, or at once when aligned
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              input logic [3:0] strobes, input bit aligned, input int wait_limit);
-    if (!aligned)
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0]  request_strobes;
+  bit          request_aligned;
+  bit          request_plain;
+  int          request_wait_limit;
+  int          request_expect;
+  string       request_name;
+  int          requests = 0;
+  int          transfers = 0;
+  realtime     transfer_end = -1.0;
+
+  // the setup phase begins at the next falling pclk edge, or at once when aligned or right behind the last transfer
+  always begin
+    wait (requests != transfers);
+    if (!request_aligned && $realtime != transfer_end)
       @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : next_random();
-    apb_pstrb = write ? strobes : 4'b0;
+    apb_pwrite = request_write;
+    apb_paddr = request_address;
+    apb_pwdata = request_write ? request_data : next_random();
+    apb_pstrb = request_write ? request_strobes : 4'b0;
     apb_pprot = next_random()[2:0];
+    if (request_write && request_address == ADDRESS_CONTROL)
+      start_setup_edge = edge_count;
     @(negedge pclk);
     apb_penable = 1'b1;
     apb_waits = 0;
     while (apb_pready !== 1'b1) begin
       @(negedge pclk);
       apb_waits++;
-      if (apb_waits > wait_limit)
-        fatal($sformatf("APB transfer at %h not ended after %0d pclk cycles", address, apb_waits));
+      if (apb_waits > request_wait_limit)
+        fatal($sformatf("APB transfer at %h not ended after %0d pclk cycles", request_address, apb_waits));
     end
+    apb_access_edge = pclk_edge_count;
     apb_data = apb_prdata;
     apb_error = apb_pslverr;
     @(posedge pclk);
@@ -780,49 +821,72 @@ module ssbs_tb;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     apb_paddr = next_random()[11:0];
+    transfer_end = $realtime;
+
     check_count++;
-    if ((write || apb_error) && apb_data !== 32'b0)
-      report_error($sformatf("apb_prdata %h not zero on a write or an error at %h", apb_data, address));
+    if ((request_write || apb_error) && apb_data !== 32'b0)
+      report_error($sformatf("apb_prdata %h not zero on a write or an error at %h", apb_data, request_address));
+    if (request_plain && apb_waits != 0)
+      report_error($sformatf("access at %h took %0d wait cycles", request_address, apb_waits));
+    if (request_expect == EXPECT_ERROR) begin
+      check_count++;
+      if (apb_error !== 1'b1)
+        report_error($sformatf("%s of %h at %h ended without an error", request_write ? "write" : "read",
+                               request_data, request_address));
+    end else if (request_expect != EXPECT_ANY && apb_error !== 1'b0) begin
+      report_error($sformatf("%s of %h at %h ended with an error", request_write ? "write" : "read",
+                             request_data, request_address));
+    end
+    if (request_expect == EXPECT_VALUE)
+      expect_equal(request_name, apb_data, request_data);
+    transfers++;
+  end
+
+  task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobes, input bit aligned, input bit plain, input int wait_limit,
+                             input int expectation, input string name);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobes = strobes;
+    request_aligned = aligned;
+    request_plain = plain;
+    request_wait_limit = wait_limit;
+    request_expect = expectation;
+    request_name = name;
+    requests++;
+    wait (transfers == requests);
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobes, input bit aligned, input int wait_limit);
+    apb_request(write, address, data, strobes, aligned, 1'b0, wait_limit, EXPECT_ANY, "");
   endtask
 
   task automatic apb_plain(input bit write, input logic [11:0] address, input logic [31:0] data,
                            input logic [3:0] strobes);
-    apb_transfer(write, address, data, strobes, 1'b0, 100);
-    if (apb_waits != 0)
-      report_error($sformatf("access at %h took %0d wait cycles", address, apb_waits));
+    apb_request(write, address, data, strobes, 1'b0, 1'b1, 100, EXPECT_ANY, "");
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    apb_plain(1'b1, address, data, 4'hF);
-    if (apb_error !== 1'b0)
-      report_error($sformatf("write of %h to %h ended with an error", data, address));
+    apb_request(1'b1, address, data, 4'hF, 1'b0, 1'b1, 100, EXPECT_OKAY, "");
   endtask
 
   task automatic write_expect_error(input logic [11:0] address, input logic [31:0] data);
-    apb_plain(1'b1, address, data, 4'hF);
-    check_count++;
-    if (apb_error !== 1'b1)
-      report_error($sformatf("write of %h to %h ended without an error", data, address));
+    apb_request(1'b1, address, data, 4'hF, 1'b0, 1'b1, 100, EXPECT_ERROR, "");
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    apb_plain(1'b0, address, 32'b0, 4'b0);
-    if (apb_error !== 1'b0)
-      report_error($sformatf("read of %h ended with an error", address));
+    apb_request(1'b0, address, 32'b0, 4'b0, 1'b0, 1'b1, 100, EXPECT_OKAY, "");
     data = apb_data;
   endtask
 
   task automatic check_register(input string name, input logic [11:0] address, input logic [31:0] expected);
-    logic [31:0] value;
-    read_register(address, value);
-    expect_equal(name, value, expected);
+    apb_request(1'b0, address, expected, 4'b0, 1'b0, 1'b1, 100, EXPECT_VALUE, name);
   endtask
 
   task automatic read_expect_error(input logic [11:0] address);
-    apb_plain(1'b0, address, 32'b0, 4'b0);
-    check_count++;
-    if (apb_error !== 1'b1)
-      report_error($sformatf("read of %h ended without an error", address));
+    apb_request(1'b0, address, 32'b0, 4'b0, 1'b0, 1'b1, 100, EXPECT_ERROR, "");
   endtask
 
   task automatic pclk_cycles(input int count);
@@ -877,7 +941,7 @@ module ssbs_tb;
     write_register(ADDRESS_INPUT_TIMEOUT, window_field(window, FIELD_INPUT_TIMEOUT));
   endtask
 
-  task automatic start_window(input int window);
+  task automatic start_window_step(input int window);
     logic [31:0] search;
     current_window = window;
     configure_window(window);
@@ -900,7 +964,7 @@ module ssbs_tb;
       report_error($sformatf("START of window %0d ended with an error", window));
   endtask
 
-  task automatic wait_window_end(input int limit);
+  task automatic wait_window_end_step(input int limit);
     int waited;
     waited = 0;
     @(negedge clk);
@@ -923,7 +987,7 @@ module ssbs_tb;
   endtask
 
   // register checks after a window, full when it ran to its last candidate
-  task automatic check_window(input int reason, input bit full, input bit check_irq);
+  task automatic check_window_step(input int reason, input bit full, input bit check_irq);
     logic [31:0] value;
     logic [31:0] expected;
     logic [3:0] irq_expected;
@@ -951,8 +1015,7 @@ module ssbs_tb;
     end
     read_register(ADDRESS_COUNTS, value);
     expect_equal($sformatf("window %0d COUNTS.DETECTED", window), value[7:0], detected_seen);
-    // a candidate still open at an input timeout is not defined as malformed
-    if (full && reason != REASON_INPUT_TIMEOUT)
+    if (full)
       expect_equal($sformatf("window %0d COUNTS.MALFORMED", window), value[15:8],
                    window_field(window, FIELD_MALFORMED));
     expect_equal($sformatf("window %0d COUNTS.STREAMS", window), value[23:16], streams_seen);
@@ -987,6 +1050,53 @@ module ssbs_tb;
     expect_equal("irq after clearing", irq, 1'b0);
   endtask
 
+  // window steps run in this one process, for the same reason as the APB master
+  localparam int STEP_START = 0;
+  localparam int STEP_WAIT  = 1;
+  localparam int STEP_CHECK = 2;
+
+  int step_kind;
+  int step_window;
+  int step_limit;
+  int step_reason;
+  bit step_full;
+  bit step_irq;
+  int steps_requested = 0;
+  int steps_done = 0;
+
+  always begin
+    wait (steps_requested != steps_done);
+    case (step_kind)
+      STEP_START: start_window_step(step_window);
+      STEP_WAIT:  wait_window_end_step(step_limit);
+      default:    check_window_step(step_reason, step_full, step_irq);
+    endcase
+    steps_done++;
+  end
+
+  task automatic run_step(input int kind);
+    step_kind = kind;
+    steps_requested++;
+    wait (steps_done == steps_requested);
+  endtask
+
+  task automatic start_window(input int window);
+    step_window = window;
+    run_step(STEP_START);
+  endtask
+
+  task automatic wait_window_end(input int limit);
+    step_limit = limit;
+    run_step(STEP_WAIT);
+  endtask
+
+  task automatic check_window(input int reason, input bit full, input bit check_irq);
+    step_reason = reason;
+    step_full = full;
+    step_irq = check_irq;
+    run_step(STEP_CHECK);
+  endtask
+
   task automatic run_window(input int window, input int limit);
     start_window(window);
     wait_window_end(limit);
@@ -1012,7 +1122,7 @@ module ssbs_tb;
     $readmemh("tests/cases/decisions.hex", decision_memory);
     $readmemh("tests/cases/streams.hex", stream_memory);
     $readmemh("tests/cases/stream_info.hex", stream_info_memory);
-    if (window_memory[WINDOW_WORDS * WINDOW_GAPPED_INPUT + FIELD_CELL_ID] !== 32'd64)
+    if (window_memory[WINDOW_WORDS * WINDOW_VERDICT_AT_START + FIELD_CELL_ID] !== 32'd324)
       fatal("case files do not match this bench");
   endtask
 
@@ -1083,7 +1193,7 @@ module ssbs_tb;
 
     // a slow decoder at Q = 1, so occasions are combined into the entry that is being streamed
     decoder_defaults();
-    ready_permille = 120;
+    ready_permille = 200;
     run_window(WINDOW_COMBINING, 40000);
 
     // a missing verdict ends in the verdict timeout, and the next verdict is unasked
@@ -1142,14 +1252,32 @@ module ssbs_tb;
     wait_window_end(20000);
     check_window(REASON_DONE, 1'b1, 1'b1);
 
-    // unasked verdicts outside a window saturate their counter
+    // unasked verdicts saturate their counter, offered back to back while the APB side is in reset
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_in_reset = 1'b1;
+    pclk_cycles(4);
     inject_tag = 5'd9;
     inject_pass = 1'b0;
-    for (int k = 0; k < 262; k++) begin
-      inject_count = 1;
+    begin
+      int offered;
+      offered = edge_count;
+      inject_count = 261;
       wait (inject_count == 0);
-      @(negedge clk);
+      wait (!crc_valid);
+      // each verdict waits a few cycles in the core but never for a record crossing
+      check_count++;
+      if (edge_count - offered > 8 * 261)
+        report_error($sformatf("261 verdicts took %0d clk cycles while the APB side was in reset",
+                               edge_count - offered));
     end
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_in_reset = 1'b0;
+    pclk_cycles(4);
+    wait_core_idle();
+    inject_count = 1;
+    wait (inject_count == 0);
     wait (!crc_valid);
     pclk_cycles(16);
     read_register(ADDRESS_COUNTS, value);
@@ -1183,6 +1311,16 @@ module ssbs_tb;
     gap_permille = 40;
     gap_longest = 150;
     run_window(WINDOW_GAPPED_INPUT, 30000);
+
+    // the input timeout cuts off a candidate before its decision, which is neither malformed nor decided
+    decoder_defaults();
+    start_window(WINDOW_CUT_OFF);
+    wait_window_end(20000);
+    check_window(REASON_INPUT_TIMEOUT, 1'b1, 1'b1);
+
+    // twenty one-beat candidates, the most that MALFORMED can count in a window
+    decoder_defaults();
+    run_window(WINDOW_MALFORMED_LIMIT, 20000);
   endtask
 
   task automatic test_registers();
@@ -1307,9 +1445,10 @@ module ssbs_tb;
     // limits of detection and of the LLRs
     decoder_defaults();
     run_window(WINDOW_SATURATION, 20000);
-    run_window(WINDOW_SHIFT_31, 20000);
     run_window(WINDOW_SHIFT_31_DETECTED, 20000);
-    run_window(WINDOW_NEAR_EIGHT, 20000);
+
+    // receiver indices one off around multiples of eight, with each decision's event met by a clearing write
+    decision_event_and_clear();
 
     // a pass ends the window early, and its leftovers wait for the next window's mark
     decoder_defaults();
@@ -1406,11 +1545,11 @@ module ssbs_tb;
     wait_core_idle();
     expect_equal("status_busy after a failed START", status_busy, 1'b0);
 
-    // core resets swept across the third decision and its record crossing
+    // core resets swept across the second decision and its record crossing
     foreach (reset_delays[sweep]) begin
       decoder_defaults();
       start_window(WINDOW_RESET_RECORDS);
-      wait (decision_due_tail == 3);
+      wait (decision_due_tail == 2);
       clk_cycles(reset_delays[sweep]);
       core_reset_pulse(6);
       decided = decisions_seen;
@@ -1421,17 +1560,17 @@ module ssbs_tb;
         read_register(ADDRESS_RESULT + 12'(4 * k), value);
         expected = decision_memory[window_field(WINDOW_RESET_RECORDS, FIELD_FIRST_DECISION) + k];
         check_count++;
-        if (k < 2 && value !== expected)
+        if (k < 1 && value !== expected)
           report_error($sformatf("RESULT[%0d] after a core reset: %h, expected %h", k, value, expected));
-        if (k == 2 && (value !== 32'h0 && (value !== expected || decided < 3)))
-          report_error($sformatf("RESULT[2] after a core reset %0d cycles after beat 72: %h, expected %h or 0",
+        if (k == 1 && (value !== 32'h0 && (value !== expected || decided < 2)))
+          report_error($sformatf("RESULT[1] after a core reset %0d cycles after beat 72: %h, expected %h or 0",
                                  reset_delays[sweep], value, expected));
-        if (k > 2 && value !== 32'h0)
+        if (k > 1 && value !== 32'h0)
           report_error($sformatf("RESULT[%0d] set after a core reset: %h", k, value));
-        if (k == 2) begin
-          $display("core reset %0d cycles after beat 72: decision %s, RESULT[2] %s", reset_delays[sweep],
-                   decided >= 3 ? "made" : "not made", value === expected ? "recorded" : "empty");
-          if (decided >= 3)
+        if (k == 1) begin
+          $display("core reset %0d cycles after beat 72: decision %s, RESULT[1] %s", reset_delays[sweep],
+                   decided >= 2 ? "made" : "not made", value === expected ? "recorded" : "empty");
+          if (decided >= 2)
             records_after++;
           else
             records_before++;
@@ -1485,6 +1624,214 @@ module ssbs_tb;
     end
   endtask
 
+  // IRQ_STATUS.DECISION set by a record and cleared by a write of 1, swept around the record's pclk edge
+  task automatic decision_event_and_clear();
+    logic [31:0] value;
+    int lead;
+    int decided;
+    int target;
+    int landed;
+    int access;
+    int same_cycle;
+    int cycle_before;
+    lead = -1;
+    same_cycle = 0;
+    cycle_before = 0;
+    write_register(ADDRESS_IRQ_ENABLE, IRQ_DECISION);
+    write_register(ADDRESS_IRQ_STATUS, 32'hF);
+    decoder_defaults();
+    start_window(WINDOW_NEAR_EIGHT);
+    for (int trial = 0; trial < window_field(WINDOW_NEAR_EIGHT, FIELD_DECISIONS); trial++) begin
+      irq_seen_edge = -1;
+      wait (decisions_seen == trial + 1);
+      decided = pclk_edge_count;
+
+      // the write ends on the record's edge in even trials and one edge after it in odd ones
+      target = lead < 0 ? decided + 12 : decided + lead - 1 + trial % 2;
+      do
+        @(negedge pclk);
+      while (pclk_edge_count < target - 1);
+      apb_request(1'b1, ADDRESS_IRQ_STATUS, IRQ_DECISION, 4'hF, 1'b1, 1'b1, 100, EXPECT_OKAY, "");
+      access = apb_access_edge;
+      pclk_cycles(20);
+      check_register($sformatf("RESULT[%0d] in the clearing sweep", trial), ADDRESS_RESULT + 12'(4 * trial),
+                     decision_memory[window_field(WINDOW_NEAR_EIGHT, FIELD_FIRST_DECISION) + trial]);
+      read_register(ADDRESS_IRQ_STATUS, value);
+
+      // irq is registered, so it rises one edge after the event sets the bit
+      check_count++;
+      if (irq_seen_edge < 0) begin
+        report_error(value[0] ? "irq not raised by IRQ_STATUS.DECISION"
+                              : "DECISION event lost to a write of 1 in its own pclk cycle");
+      end else begin
+        landed = irq_seen_edge - 1;
+        expect_equal($sformatf("IRQ_STATUS.DECISION with the event %0d edges after the write's access phase began",
+                               landed - access), value[0], landed > access);
+        if (landed == access + 1)
+          same_cycle++;
+        if (landed == access)
+          cycle_before++;
+        lead = landed - decided;
+      end
+      write_register(ADDRESS_IRQ_STATUS, IRQ_DECISION);
+      pclk_cycles(2);
+      expect_equal("irq after clearing DECISION", irq, 1'b0);
+    end
+    wait_window_end(20000);
+    check_window(REASON_DONE, 1'b1, 1'b0);
+    write_register(ADDRESS_IRQ_STATUS, 32'hF);
+    $display("clearing sweep: %0d writes in the event's pclk cycle, %0d in the cycle before", same_cycle,
+             cycle_before);
+    check_count++;
+    if (same_cycle == 0 || cycle_before == 0)
+      report_error("clearing sweep missed the event's pclk cycle or the cycle before it");
+  endtask
+
+  // START attempts back to back while a window ends, shifted by one pclk cycle each time
+  task automatic start_at_window_end();
+    logic [31:0] value;
+    int attempts;
+    int refused;
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    decoder_defaults();
+    start_window(WINDOW_SHIFT_31);
+    for (int trial = 0; trial < 3; trial++) begin
+      attempts = 0;
+      refused = 0;
+      wait (candidate_ends == window_candidates);
+      fork
+        begin
+          pclk_cycles(1 + trial);
+          do begin
+            apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b1, 40);
+            attempts++;
+            refused += int'(apb_error);
+          end while (apb_error === 1'b1 && attempts < 40);
+        end
+
+        // the same window again, since no configuration can be written while BUSY is set
+        begin
+          @(negedge clk);
+          while (status_busy === 1'b1)
+            @(negedge clk);
+          @(negedge clk);
+          expect_equal($sformatf("decisions before START attempts %0d", trial), decisions_seen,
+                       window_field(WINDOW_SHIFT_31, FIELD_DECISIONS));
+          clear_window_counts();
+          clear_scoreboard();
+          enqueue_window(WINDOW_SHIFT_31);
+          waiting_mark = 1'b1;
+        end
+      join
+      $display("START attempts %0d: %0d refused while BUSY", trial, refused);
+      check_count++;
+      if (refused == 0 || apb_error !== 1'b0)
+        report_error("START attempts did not run from BUSY into the next window");
+      read_register(ADDRESS_IRQ_STATUS, value);
+      expect_equal("WINDOW_DONE of the last window once the next START has ended", value[1], 1'b1);
+      write_register(ADDRESS_IRQ_STATUS, 32'hF);
+    end
+    wait_window_end(20000);
+    check_window(REASON_DONE, 1'b1, 1'b1);
+  endtask
+
+  // a pass for the last window's unanswered stream, offered around the next START
+  task automatic verdict_at_start();
+    logic [31:0] value;
+    logic [4:0] tag;
+    int delay;
+    int setup_before;
+    int accepted_before;
+    int offset;
+    int target;
+    int same_cycle;
+    int earlier;
+    int later;
+    delay = 6;
+    same_cycle = 0;
+    earlier = 0;
+    later = 0;
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    decoder_defaults();
+    drop_stream = 0;
+    start_window(WINDOW_VERDICT_AT_START);
+    wait_window_end(20000);
+    check_window(REASON_INPUT_TIMEOUT, 1'b1, 1'b1);
+    for (int trial = 0; trial < 6 && (same_cycle == 0 || earlier == 0 || later == 0); trial++) begin
+      tag = stream_tag - 5'd1;
+      setup_before = start_setup_edge;
+      accepted_before = verdicts_accepted;
+      decoder_defaults();
+      drop_stream = 0;
+      fork
+        start_window(WINDOW_VERDICT_AT_START);
+        begin
+          wait (start_setup_edge != setup_before);
+          while (edge_count < start_setup_edge + delay)
+            @(negedge clk);
+          inject_tag = tag;
+          inject_pass = 1'b1;
+          inject_count = 1;
+        end
+      join
+      wait (verdicts_accepted != accepted_before);
+      pclk_cycles(20);
+
+      // the verdict port is registered, so a handshake one edge before status_busy rises meets START in the core
+      offset = last_verdict_edge - busy_rise_edge;
+      read_register(ADDRESS_IRQ_STATUS, value);
+      $display("verdict %0d clk edges from the rise of status_busy: CRC_PASS %b", offset, value[2]);
+      if (offset >= -1)
+        expect_equal($sformatf("CRC_PASS for a verdict %0d edges from the rise of status_busy", offset),
+                     value[2], 1'b0);
+      if (offset <= -3)
+        expect_equal($sformatf("CRC_PASS for a verdict %0d edges before the rise of status_busy", -offset),
+                     value[2], 1'b1);
+      if (value[2])
+        verdicts_unasked--;
+      write_register(ADDRESS_IRQ_STATUS, IRQ_CRC_PASS);
+      if (offset == -1)
+        same_cycle++;
+      else if (offset <= -3)
+        earlier++;
+      else if (offset >= 0)
+        later++;
+      target = same_cycle == 0 ? -1 : (earlier == 0 ? -4 : 0);
+      delay += target - offset;
+      wait_window_end(20000);
+      check_window(REASON_INPUT_TIMEOUT, 1'b1, 1'b1);
+    end
+    check_count++;
+    if (same_cycle == 0 || earlier == 0 || later == 0)
+      report_error($sformatf("verdicts around START missed a case: %0d before, %0d in its cycle, %0d after",
+                             earlier, same_cycle, later));
+  endtask
+
+  // decision records behind a pclk ten times slower, where every record crossing outlasts a short candidate
+  task automatic records_behind_slow_crossing();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    decoder_defaults();
+    start_window(WINDOW_SHORT_CANDIDATES);
+    pclk_half_ns = 20.0;
+    wait_window_end(20000);
+    pclk_half_ns = 2.0;
+    pclk_cycles(2);
+    check_window(REASON_DONE, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_races();
+    reset_both();
+    wait_core_idle();
+    start_at_window_end();
+    records_behind_slow_crossing();
+  endtask
+
+  task automatic test_verdict_start();
+    reset_both();
+    wait_core_idle();
+    verdict_at_start();
+  endtask
+
   // watchdog, about three times the longest run
   initial begin
     #(80.0 * 1000.0);
@@ -1501,13 +1848,15 @@ module ssbs_tb;
       random_state = 32'h1234_5678 ^ seed;
     $display("test %s", test);
     case (test)
-      "workload":  test_workload();
-      "combining": test_combining();
-      "decoder":   test_decoder();
-      "malformed": test_malformed();
-      "registers": test_registers();
-      "resets":    test_resets();
-      default:     fatal($sformatf("unknown test %s", test));
+      "workload":      test_workload();
+      "combining":     test_combining();
+      "decoder":       test_decoder();
+      "malformed":     test_malformed();
+      "registers":     test_registers();
+      "resets":        test_resets();
+      "races":         test_races();
+      "verdict_start": test_verdict_start();
+      default:         fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
