@@ -98,7 +98,10 @@ sign-off run that covers the finding.
      - The metric reads four entries per cycle in hypothesis order, the
        copy takes one cycle per four entries, and each lane has a
        write-back queue of three sums, with the ingest stalled while one is
-       full.
+       full. At the built setting of 2 segments the runs are at least 6
+       beats and the metric reads one hypothesis per cycle, so neither the
+       queue nor the four-entry reads are generated, and ``test=workload``
+       checks the 18-cycle tail of that schedule only.
      - ``test=workload`` (decision cycles at the chosen SEGMENTS, results
        against the model)
    * - DR8
@@ -124,7 +127,10 @@ sign-off run that covers the finding.
        other 180 and saturate first.
      - low
      - The estimate copy scales each segment by K_s, which evens out the
-       DMRS counts, with round half up.
+       DMRS counts, with round half up. At the built setting of 2 segments
+       both segments sum 72 DMRS and both scales are 256, so the copy is
+       exact and ``test=combining`` checks the identity scaling rather than
+       the uneven case.
      - ``test=combining`` (flat channel, results against the model)
    * - DR11
      - The locked ceiling of 100,000 cells is read as a relaxed target,

@@ -30,8 +30,8 @@ every number that the block produces.
 The block is hardened as one flat ASAP7 macro. Its top module, block and
 sign-off level are all named ``ssbs``. The core clock ``clk`` runs at
 1.2288 GHz (813.8 ps), ten times the 122.88 Msps sample rate, and the APB
-clock ``pclk`` at 250 MHz, asynchronous to ``clk``. The block holds about
-50,000 placed standard cells and six SRAM macros.
+clock ``pclk`` at 250 MHz, asynchronous to ``clk``. The block is planned at
+about 50,000 placed standard cells beside six SRAM macros.
 
 Units and pipeline
 ------------------
@@ -57,11 +57,12 @@ Units
      - two DMRS REs against the sequence of one hypothesis each
    * - Accumulator file
      - ``u_correlator/u_accumulator_file`` (``ssbs_accumulator_file``)
-     - four reads and two writes of 40-bit entries, 32 entries in standard
+     - four reads and two writes of 40-bit entries, 16 entries in standard
        cells
    * - Metric
      - ``u_correlator/u_metric`` (``ssbs_metric``)
-     - energies of four entries, running argmax, threshold compare
+     - energies of the entries of one read (two entries), running argmax,
+       threshold compare
    * - RE buffer
      - ``u_re_buffer`` (``ssbs_re_buffer``)
      - one 128-bit access in each of two halves
@@ -115,23 +116,25 @@ running 20-bit I and Q sum for the current frequency segment. When the DMRS
 leave a segment, the lane writes its sum back to the accumulator file. Before
 it re-enters a segment that an earlier OFDM symbol started, it preloads that
 entry through a read port. The file needs no clearing, because the first
-visit of a candidate overwrites an entry. At 4 segments a beat in symbol 1 or 3
-can hold REs of two segments, and the lane then splits the pair between its
-two sums. With eight lanes on two write ports, a segment change costs four
+visit of a candidate overwrites an entry. At 2 segments every beat lies in a
+single segment. The lane can also split a beat between two sums, which is
+needed only at 4 segments, where a beat in symbol 1 or 3 can hold REs of two
+segments. With eight lanes on two write ports, a segment change costs four
 write cycles.
 
 The 216 data beats follow. The ingest packs four data REs and their segment
 numbers into one 128-bit word and writes a word to the candidate's half of
 the RE buffer every second beat, 108 words in all.
 
-After the last DMRS beat the metric reads the file four entries per cycle in
-hypothesis order, forms I² + Q² for each entry, sums the segments of each
-hypothesis and keeps the largest sum, the lowest hypothesis winning a tie.
-The winner's metric is then compared with the threshold. Search control
-drives ``status_decision`` and sends a result record to the APB side. The
-winner's entries are read once more, four per cycle, registered at the edge
-of the file, scaled by K_s of the chapter "Signal processing" and written
-into the estimate registers that the equalizer keeps for the candidate's
+After the last DMRS beat the metric reads the file in hypothesis order, the
+two entries of one hypothesis per cycle through two of the four read ports.
+It forms I² + Q² for each entry, sums the segments of each hypothesis and
+keeps the largest sum, the lowest hypothesis winning a tie. The winner's
+metric is then compared with the threshold. Search control drives
+``status_decision`` and sends a result record to the APB side. The winner's
+two entries are read once more in a single cycle, registered at the edge of
+the file, scaled by K_s of the chapter "Signal processing" and written into
+the two estimate registers that the equalizer keeps for the candidate's
 half. From then on the next candidate may overwrite the file. An undetected
 candidate frees its half at once and produces no LLRs.
 
@@ -151,9 +154,9 @@ Decision tail
 
 The decision tail runs from the handshake of a candidate's last DMRS beat
 (beat 72) at the input port to ``status_decision``. It is counted in clock
-edges, the handshake edge being cycle 1 and the edge that sets
-``status_decision`` being the last. It must be at most 26 cycles without
-contention. The planned schedule at 4 segments takes 21.
+edges after the handshake edge, up to and including the edge that sets
+``status_decision``. It must be at most 26 cycles without contention. At
+2 segments it takes 18.
 
 .. list-table::
    :header-rows: 1
@@ -161,50 +164,53 @@ contention. The planned schedule at 4 segments takes 21.
    * - Cycle
      - Unit
      - Register loaded
+   * - 0
+     - ingest
+     - port register with beat 72 (the handshake edge)
    * - 1
      - ingest
-     - port register with beat 72
-   * - 2
-     - ingest
      - DMRS bus register (REs, beat number, half)
+   * - 2
+     - lanes, schedule
+     - sign-selected terms of the beat, segment controls of the beat
    * - 3
      - lanes
-     - sign-selected terms of the beat, added per segment
-   * - 4
-     - lanes
-     - running sum of the last segment, saturated to 20 bits
-   * - 5 to 8
+     - write-back register with the sum of the last segment, saturated to
+       20 bits
+   * - 4 to 7
      - lanes, file
-     - entries of the last segment, lanes 2p and 2p + 1 in cycle 5 + p
-   * - 6 to 13
+     - entries of the last segment, lanes 2p and 2p + 1 in cycle 4 + p
+   * - 4
+     - metric
+     - read addresses of hypothesis 0
+   * - 5 to 12
      - file
-     - four entries of hypothesis h in cycle 6 + h, at the fence edge
+     - two entries of hypothesis h in cycle 5 + h, at the fence edge
+   * - 6 to 13
+     - metric
+     - squares of I and Q, reduced to four rows
    * - 7 to 14
      - metric
-     - input register
-   * - 15 and 16
-     - metric
-     - squares of I and Q
-   * - 17
-     - metric
      - I² + Q² of each entry
+   * - 8 to 15
+     - metric
+     - sums of entry pairs
+   * - 9 to 16
+     - metric
+     - sum over the segments of hypothesis h
+   * - 10 to 17
+     - metric
+     - running maximum, its hypothesis and the threshold compare
    * - 18
-     - metric
-     - sum over the segments of a hypothesis
-   * - 19
-     - metric
-     - running maximum and its hypothesis
-   * - 20
-     - metric
-     - threshold compare, decision register
-   * - 21
      - search control
      - ``status_decision``, ``status_detected``, ``status_hypothesis``
 
-Hypothesis h is written in cycle 5 + floor(h / 2) and read in cycle 6 + h,
+Hypothesis h is written in cycle 4 + floor(h / 2) and read in cycle 5 + h,
 and every read follows the last write of its entries. Only the first
-write-back cycle adds to the tail. The 21 cycles leave 5 cycles of the
-budget. The chapter "Sizing" gives the tail at other segment counts.
+write-back cycle adds to the tail. The metric takes one hypothesis per
+cycle, and the decision of hypothesis 7 is registered in cycle 17. The 18
+cycles leave 8 cycles of the budget, and the workload run of the testbench
+measures 18. The chapter "Sizing" gives the tail at other segment counts.
 
 Throughput
 ~~~~~~~~~~
@@ -215,19 +221,20 @@ and its pipeline (buffer read, read register, two multiplier stages, sum, shift
 and round, saturation) adds about 8 cycles of fill. A candidate may take at
 most 450 cycles, which leaves 18 cycles for that fill and for the hand-over
 between occasions, in which the combiner writes its last word, passes the entry
-to the LLR output and takes the next occasion.
+to the LLR output and takes the next occasion. The workload run of the
+testbench measures 445 cycles per candidate.
 
-The input side needs only 288 cycles per candidate at one beat per cycle. While
-candidate n is equalized from one half of the RE buffer, candidate n + 1 is
-written into the other half, correlated during its first 72 beats and decided
-21 cycles after its last DMRS beat, well inside its 216 data beats. The
-candidate after that needs the half that candidate n holds until its
+The input side needs only 288 cycles per candidate at one beat per cycle.
+While candidate n is equalized from one half of the RE buffer, candidate n + 1
+is written into the other half, correlated during its first 72 beats and
+decided 18 cycles after its last DMRS beat, well inside its 216 data beats.
+The candidate after that needs the half that candidate n holds until its
 equalization ends, and the ingest holds ``s_axis_re_tready`` low for about 160
-cycles per candidate while it waits. The 108-beat stream of occasion n runs beside the combining of
-occasion n + 1 when the decoder takes one beat per cycle. A decoder that stalls
-the stream delays the next occasion and lowers the throughput. A window of
-undetected candidates produces no LLRs and is bound by the input at 288 cycles
-per candidate.
+cycles per candidate while it waits. The 108-beat stream of occasion n runs
+beside the combining of occasion n + 1 when the decoder takes one beat per
+cycle. A decoder that stalls the stream delays the next occasion and lowers
+the throughput. A window of undetected candidates produces no LLRs and is
+bound by the input at 288 cycles per candidate.
 
 Memories
 --------
@@ -348,16 +355,20 @@ Every path between the two clocks has a maximum delay of one core period
 two destination cycles after its request, and this bound keeps every bit of
 the data settled by then. The clocks are otherwise asynchronous.
 
-The configuration lives in ``pclk`` and is written only while no window
-runs. The core holds a new record, and ``crc_ready``, until the previous
-record has been acknowledged, which keeps events that come close together
-from being lost or counted twice. The record data registers have no reset and
-are loaded only while the request and the synchronized acknowledge are both
-low. A core reset in the middle of a handshake therefore cannot change data
-that ``pclk`` is capturing. While one domain is in reset, the other treats
-the crossing as idle and clears its own handshake state. The ``pclk``
-copies of the window-active and core-reset flags come out of an APB reset
-set, so the first access after it cannot start a busy core.
+The configuration lives in ``pclk`` and is written only while no window runs.
+The core defers a START while a record is waiting or crossing and while an
+accepted verdict is still being judged. A verdict accepted before the START is
+therefore recorded in the old window, and every record of that window reaches
+``pclk`` before the START ends. The core holds a new record, and
+``crc_ready``, until the previous record has been acknowledged, which keeps
+events that come close together from being lost or counted twice. The record
+data registers have no reset and are loaded only while the request and the
+synchronized acknowledge are both low. A core reset in the middle of a
+handshake therefore cannot change data that ``pclk`` is capturing. While one
+domain is in reset, the other treats the crossing as idle and clears its own
+handshake state. The ``pclk`` copies of the window-active and core-reset flags
+come out of an APB reset set, so the first access after it cannot start a busy
+core.
 
 Resets
 ~~~~~~
@@ -491,12 +502,16 @@ Regions
      - 110 to 128
      - beside the APB pins
 
-Coordinates are in the core. The accumulator file's fence measures 45 x 62
-µm, or 2,790 µm². The file's cells, estimated at 1,680 µm², fill 60% of it at
-the start, and the usual growth of 8 to 24% through repair and clock tree takes
-them to 65 to 75%. The fence is inclusive. The file's cells must lie inside
-it, and other cells may use its free room, so the repair and clock buffers of
-the file's nets can be placed beside the cells they drive.
+Coordinates are in the core. The accumulator file's fence is sized from the
+cell area of the file, so that the file's cells fill at most 60% of it at the
+start, and it is never smaller than its region above, 45 x 62 µm (2,790 µm²).
+At 2 segments the file's 16 entries are estimated at about 840 µm², half the
+1,680 µm² of 32 entries at 4 segments. The fence then keeps its 2,790 µm² and
+starts about 30% full, and the usual growth of 8 to 24% through repair and
+clock tree takes the file to 33 to 37%. The fence is inclusive. The file's
+cells must lie inside it, and other cells may use its free room, so the repair
+and clock buffers of the file's nets can be placed beside the cells they
+drive.
 
 Macros
 ~~~~~~
@@ -653,7 +668,7 @@ for the wire, and the hold buffers at a macro input must supply 55 ps plus the
 hold uncertainty at FF.
 
 The accumulator file is the likely home of the critical paths and of
-congestion. Four 32:1 read multiplexers of 40 bits and the write data of
+congestion. Four 16:1 read multiplexers of 40 bits and the write data of
 eight lanes meet beside it. A read is one stage from an entry flop through
 its multiplexer to the read register at the fence edge. A write is one stage
 from the lane's output register through the write port's selection to the
@@ -688,9 +703,14 @@ Sizing
 ------
 
 SEGMENTS, the number of frequency segments per hypothesis, sets the size of
-the correlator. It is 4 as planned, and any value from 2 to 6 is allowed. It
-is set once, after the first synthesis and before RTL freeze, because the
-outline and the fence are fixed at freeze.
+the correlator. Any value from 2 to 6 is allowed, and the one whose cell
+count lies nearest the estimate of 50,000 placed cells is used. It is set
+once, after the first synthesis and before RTL freeze, because the outline is
+fixed at freeze.
+
+The first synthesis at 4 segments gave 87,341 cells (10,482 µm² of cells
+beside 5,618 µm² of macros), and a trial at 2 segments gave 69,426 cells
+(about 8,400 µm² of cells). SEGMENTS is therefore 2.
 
 .. list-table::
    :header-rows: 1
@@ -707,56 +727,59 @@ outline and the fence are fixed at freeze.
      - 16:1
      - 72, 72
      - 6
-     - 17
+     - 18
      - 1
    * - 3
      - 24
      - 24:1
      - 52, 40, 52
      - 6
-     - 20
+     - 18
      - 1
    * - 4
      - 32
      - 32:1
      - 42, 30, 30, 42
      - 6
-     - 21
+     - 18
      - 1
    * - 5
      - 40
      - 40:1
      - 36, 24, 24, 24, 36
      - 6
-     - 24
+     - 21
      - 2
    * - 6
      - 48
      - 48:1
      - 30, 22, 20, 20, 22, 30
      - 1
-     - 26
+     - 23
      - 2
 
-The file holds eight entries of 40 bits per segment, and its area grows with
-SEGMENTS from about 1,680 µm² at 4. A setting other than 4 redraws the fence
-so that the file again fills 60% of it at the start, which is about 4,200 µm²
-at 6.
+The file holds eight entries of 40 bits per segment. Its area grows with
+SEGMENTS, from about 840 µm² at 2 to about 1,680 µm² at 4 and 2,520 µm² at 6.
+The fence is sized so that the file fills at most 60% of it at the start, and
+never below the 2,790 µm² of its region. It keeps that size at 2 and 3
+segments and grows to about 4,200 µm² at 6.
 
-The metric reads four entries per cycle, so it needs 2 x SEGMENTS read
-cycles and the tail is 13 + 2 x SEGMENTS cycles. At 3, 5 and 6 segments the
-entries of one hypothesis span two read cycles, and a second adder stage
-joins the two partial sums, which adds one cycle. At 6 segments the tail
-takes the whole budget of 26 cycles. The estimate copy takes one cycle for
-every four entries of the winner, and the equalizer keeps SEGMENTS estimates
-for each half.
+Up to 4 segments the metric reads the entries of one hypothesis per cycle,
+through SEGMENTS of its four read ports. It needs eight read cycles, and the
+tail is 18 cycles. Above 4 segments it reads four entries per cycle in entry
+order and needs 2 x SEGMENTS read cycles. The entries of a hypothesis can
+then span two reads, and a further register stage joins the two partial
+sums, which makes the tail 11 + 2 x SEGMENTS cycles. The estimate copy takes
+one cycle for every four entries of the winner, and the equalizer keeps
+SEGMENTS estimates for each half.
 
 The lanes are the same at every setting, except for their write-back. A run
 of at least 6 beats in one segment covers the four write cycles of a segment
 change. At 6 segments symbol 2 has runs of a single beat (subcarrier groups
 10 and 11, and 48 and 49), so write-backs fall due faster than the two ports
-take them. Each lane therefore has a write-back queue of three sums, and the
-ingest stalls while a queue is full. Only at 4 segments does a beat hold REs
+take them. Above 4 segments each lane therefore has a write-back queue of
+three sums, and the ingest stalls while a queue is full. Up to 4 segments a
+lane holds one sum for write-back. Only at 4 segments does a beat hold REs
 of two segments, because a segment holds an odd number (15) of subcarrier
 groups.
 
@@ -790,7 +813,8 @@ Resource elements and segments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Subcarrier k (0 to 239) belongs to group g = floor(k / 4), and group g to
-segment floor(g * SEGMENTS / 60). SEGMENTS is 4. Since every segment boundary
+segment floor(g * SEGMENTS / 60). SEGMENTS is 2, and groups 0 to 29 form
+segment 0 and groups 30 to 59 segment 1. Since every segment boundary
 falls on a group boundary, the segment of an RE does not depend on the DMRS
 offset v = N_ID mod 4.
 
@@ -800,9 +824,9 @@ DMRS RE m lies in group m for m below 60 (symbol 1), m - 60 for m from 60 to
 floor((n - 180) / 3) for n from 180 to 215 and floor((n - 216) / 3) + 48 for
 n from 216 to 251 (symbol 2), and floor((n - 252) / 3) from 252 (symbol 3).
 
-At 4 segments each segment holds 45 data REs of symbol 1 and 45 of symbol 3,
-and symbol 2 adds 36 to segments 0 and 3. The DMRS counts N_s are 42, 30,
-30 and 42.
+At 2 segments each segment holds 90 data REs of symbol 1, 36 of symbol 2 and
+90 of symbol 3, or 216 in all. Its DMRS REs are 30 in symbol 1, 12 in symbol 2
+and 30 in symbol 3, which gives DMRS counts N_s of 72 and 72.
 
 Correlation
 ~~~~~~~~~~~
@@ -840,9 +864,14 @@ Channel estimates
 ~~~~~~~~~~~~~~~~~
 
 With N_min the smallest DMRS count of any segment, the scale of segment s is
-K_s = floor(256 N_min / N_s + 1/2), which is 183, 256, 256 and 183 at 4
-segments. The estimate of segment s is
+K_s = floor(256 N_min / N_s + 1/2). The estimate of segment s is
 h_I(s) = (A_I(h*, s) K_s + 128) >> 8, and h_Q(s) alike.
+
+At 2 segments both counts are 72, both scales are 256, and the estimate
+equals the correlation sum exactly. The scale matters where the counts
+differ. At 4 segments, with counts of 42, 30, 30 and 42, it is 183, 256, 256
+and 183, which brings the estimates of the outer segments down to the level
+of the inner ones.
 
 Equalizer
 ~~~~~~~~~
