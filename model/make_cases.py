@@ -383,8 +383,9 @@ def build():
                               [(signal, index, FORM_EARLY, 1, False) for index in range(20)])
     expect(outcome["malformed"] == 20 and not outcome["decisions"], "malformed limit")
 
-    # one occasion, then an input timeout with its stream unanswered
-    pbch_window(plan, rng, "verdict at start", config_for(324, 8, 2, input_timeout=800), [3], 170.0, 90.0)
+    # one occasion, then an input timeout with its stream unanswered, stop on pass so a stale pass would end the next window
+    pbch_window(plan, rng, "verdict at start", config_for(324, 8, 2, input_timeout=800, stop_on_pass=True), [3],
+                170.0, 90.0)
     return plan
 
 

@@ -29,6 +29,10 @@ module ssbs_tb;
   localparam int IRQ_CRC_PASS    = 4;
   localparam int IRQ_ERROR       = 8;
 
+  // decision tail of the sizing table at the configured segment count
+  localparam int DECISION_TAIL = ssbs_pkg::SEGMENTS <= 4 ? 18
+                               : ssbs_pkg::SEGMENTS == 5 ? 21 : 23;
+
   // case files
   localparam int BEAT_CAPACITY        = 1 << 17;
   localparam int STREAM_WORD_CAPACITY = 1 << 15;
@@ -352,6 +356,7 @@ module ssbs_tb;
   int  candidates_started = 0;
   int  worst_candidate_cycles = 0;
   int  worst_decision_cycles = 0;
+  int  shortest_decision_cycles = 1000;
   int  decision_due [0:63];
   int  decision_due_head = 0;
   int  decision_due_tail = 0;
@@ -401,7 +406,6 @@ module ssbs_tb;
   bit  apb_in_reset = 1'b0;
   bit  flush_request = 1'b0;
   bit  window_ended = 1'b0;
-  int  busy_rise_edge = -1;
 
   function automatic void clear_scoreboard();
     unanswered_head = 0;
@@ -561,11 +565,16 @@ module ssbs_tb;
 
   function automatic void decision_seen();
     int decision;
+    int tail;
     logic [31:0] expected;
     decision = expected_decision_base + decisions_seen;
     if (decision_due_head < decision_due_tail) begin
-      if (measure && edge_count - decision_due[decision_due_head % 64] > worst_decision_cycles)
-        worst_decision_cycles = edge_count - decision_due[decision_due_head % 64];
+      // edges after the handshake edge of beat 72, up to the one that sets status_decision
+      tail = edge_count - decision_due[decision_due_head % 64];
+      if (measure && tail > worst_decision_cycles)
+        worst_decision_cycles = tail;
+      if (measure && tail < shortest_decision_cycles)
+        shortest_decision_cycles = tail;
       decision_due_head++;
     end else begin
       report_error("status_decision without a candidate that reached beat 72");
@@ -661,8 +670,6 @@ module ssbs_tb;
       waiting_mark = 1'b0;
       window_ended = 1'b1;
     end
-    if (status_busy === 1'b1 && !busy_before)
-      busy_rise_edge = edge_count;
     busy_before = status_busy === 1'b1;
 
     // core reset
@@ -1152,6 +1159,14 @@ module ssbs_tb;
     measure = 1'b0;
     $display("FIGURE candidate_cycles %0d", worst_candidate_cycles);
     $display("FIGURE decision_cycles %0d", worst_decision_cycles);
+
+    // the shortest tail has met no contention
+    $display("decision tail at %0d segments: %0d to %0d cycles, %0d planned", ssbs_pkg::SEGMENTS,
+             shortest_decision_cycles, worst_decision_cycles, DECISION_TAIL);
+    check_count++;
+    if (shortest_decision_cycles > DECISION_TAIL)
+      report_error($sformatf("decision tail without contention %0d cycles, the sizing gives %0d at %0d segments",
+                             shortest_decision_cycles, DECISION_TAIL, ssbs_pkg::SEGMENTS));
   endtask
 
   task automatic test_combining();
@@ -1735,29 +1750,37 @@ module ssbs_tb;
     check_window(REASON_DONE, 1'b1, 1'b1);
   endtask
 
-  // a pass for the last window's unanswered stream, offered around the next START
+  // a pass for the last window's unanswered stream, swept in clk edges from the START's access phase
+  localparam int OUTCOME_OLD     = 0;
+  localparam int OUTCOME_UNASKED = 1;
+  localparam int OUTCOME_WRONG   = 2;
+
   task automatic verdict_at_start();
-    logic [31:0] value;
+    logic [31:0] irq_status;
+    logic [31:0] verdicts;
+    logic [31:0] counts;
+    logic [31:0] window;
     logic [4:0] tag;
-    int delay;
     int setup_before;
     int accepted_before;
+    int access_edge;
     int offset;
-    int target;
-    int same_cycle;
-    int earlier;
-    int later;
-    delay = 6;
-    same_cycle = 0;
-    earlier = 0;
-    later = 0;
+    int outcome;
+    int latest_old;
+    int earliest_unasked;
+    int unasked;
+    bit pass_at_start_end;
+    latest_old = -1;
+    earliest_unasked = 1000;
+    unasked = 0;
     write_register(ADDRESS_IRQ_ENABLE, 32'h0);
     decoder_defaults();
     drop_stream = 0;
     start_window(WINDOW_VERDICT_AT_START);
     wait_window_end(20000);
     check_window(REASON_INPUT_TIMEOUT, 1'b1, 1'b1);
-    for (int trial = 0; trial < 6 && (same_cycle == 0 || earlier == 0 || later == 0); trial++) begin
+
+    for (int lead = 2; lead <= 10 && !(latest_old + 1 == earliest_unasked && unasked >= 2); lead++) begin
       tag = stream_tag - 5'd1;
       setup_before = start_setup_edge;
       accepted_before = verdicts_accepted;
@@ -1765,46 +1788,79 @@ module ssbs_tb;
       drop_stream = 0;
       fork
         start_window(WINDOW_VERDICT_AT_START);
+
+        // the verdict is offered at the falling clk edge before the handshake edge
         begin
           wait (start_setup_edge != setup_before);
-          while (edge_count < start_setup_edge + delay)
-            @(negedge clk);
+          @(posedge pclk);
+          @(posedge pclk);
+          access_edge = edge_count;
+          while (edge_count < access_edge + lead - 1) begin
+            @(posedge clk);
+            #0.05;
+          end
           inject_tag = tag;
           inject_pass = 1'b1;
           inject_count = 1;
         end
       join
       wait (verdicts_accepted != accepted_before);
-      pclk_cycles(20);
+      offset = last_verdict_edge - access_edge;
 
-      // the verdict port is registered, so a handshake one edge before status_busy rises meets START in the core
-      offset = last_verdict_edge - busy_rise_edge;
-      read_register(ADDRESS_IRQ_STATUS, value);
-      $display("verdict %0d clk edges from the rise of status_busy: CRC_PASS %b", offset, value[2]);
-      if (offset >= -1)
-        expect_equal($sformatf("CRC_PASS for a verdict %0d edges from the rise of status_busy", offset),
-                     value[2], 1'b0);
-      if (offset <= -3)
-        expect_equal($sformatf("CRC_PASS for a verdict %0d edges before the rise of status_busy", -offset),
-                     value[2], 1'b1);
-      if (value[2])
-        verdicts_unasked--;
-      write_register(ADDRESS_IRQ_STATUS, IRQ_CRC_PASS);
-      if (offset == -1)
-        same_cycle++;
-      else if (offset <= -3)
-        earlier++;
-      else if (offset >= 0)
-        later++;
-      target = same_cycle == 0 ? -1 : (earlier == 0 ? -4 : 0);
-      delay += target - offset;
+      // records of the old window land before the START ends
+      read_register(ADDRESS_IRQ_STATUS, irq_status);
+      pass_at_start_end = irq_status[2];
+
       wait_window_end(20000);
+      read_register(ADDRESS_IRQ_STATUS, irq_status);
+      read_register(ADDRESS_VERDICTS, verdicts);
+      read_register(ADDRESS_COUNTS, counts);
+      read_register(ADDRESS_WINDOW, window);
+      if (irq_status[2] && verdicts == 32'h0 && counts[31:24] == 8'd0 && window[1:0] == REASON_INPUT_TIMEOUT)
+        outcome = OUTCOME_OLD;
+      else if (!irq_status[2] && verdicts == 32'h0 && counts[31:24] == 8'd1
+               && window[1:0] == REASON_INPUT_TIMEOUT)
+        outcome = OUTCOME_UNASKED;
+      else
+        outcome = OUTCOME_WRONG;
+      $display("verdict %0d edges after the START's access phase: CRC_PASS %b, VERDICTS %h, UNASKED %0d, REASON %0d",
+               offset, irq_status[2], verdicts, counts[31:24], window[1:0]);
+      check_count++;
+      if (outcome == OUTCOME_WRONG)
+        report_error($sformatf("verdict %0d edges after the START's access phase %s", offset,
+                               "neither recorded in the old window nor unasked in the new one"));
+      check_count++;
+      if (outcome == OUTCOME_OLD && !pass_at_start_end)
+        report_error($sformatf("pass %0d edges after the START's access phase recorded only after the START ended",
+                               offset));
+
+      // the core takes the request at the same edge in every trial, so the outcomes change once
+      if (outcome == OUTCOME_OLD && offset > latest_old)
+        latest_old = offset;
+      if (outcome == OUTCOME_UNASKED) begin
+        unasked++;
+        if (offset < earliest_unasked)
+          earliest_unasked = offset;
+      end
+      check_count++;
+      if (latest_old >= earliest_unasked)
+        report_error($sformatf("verdict at edge %0d recorded in the old window, one at edge %0d unasked",
+                               latest_old, earliest_unasked));
+
+      // the bench judged the verdict after START, so a recorded one is moved out of its unasked count
+      if (irq_status[2]) begin
+        verdicts_unasked--;
+        write_register(ADDRESS_IRQ_STATUS, IRQ_CRC_PASS);
+      end
       check_window(REASON_INPUT_TIMEOUT, 1'b1, 1'b1);
     end
+
+    // adjacent edges with both outcomes put the earliest unasked verdict in the START's cycle
+    $display("verdicts around START: recorded in the old window up to edge %0d, unasked from edge %0d, %0d unasked",
+             latest_old, earliest_unasked, unasked);
     check_count++;
-    if (same_cycle == 0 || earlier == 0 || later == 0)
-      report_error($sformatf("verdicts around START missed a case: %0d before, %0d in its cycle, %0d after",
-                             earlier, same_cycle, later));
+    if (latest_old < 0 || latest_old + 1 != earliest_unasked || unasked < 2)
+      report_error("verdict sweep did not reach both sides of the START's take and the edge in its cycle");
   endtask
 
   // decision records behind a pclk ten times slower, where every record crossing outlasts a short candidate
