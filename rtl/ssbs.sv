@@ -111,6 +111,7 @@ module ssbs
   // DMRS beats
   logic                  dmrs_valid;
   logic [6:0]            dmrs_beat;
+  logic                  dmrs_first;
   logic [2*RE_WIDTH-1:0] dmrs_data;
   logic                  dmrs_half;
   logic                  correlator_ready;
@@ -308,6 +309,7 @@ module ssbs
     .candidate_malformed  (candidate_malformed),
     .dmrs_valid           (dmrs_valid),
     .dmrs_beat            (dmrs_beat),
+    .dmrs_first           (dmrs_first),
     .dmrs_data            (dmrs_data),
     .dmrs_half            (dmrs_half),
     .correlator_ready     (correlator_ready),
@@ -326,7 +328,7 @@ module ssbs
     .states_ready   (states_ready),
     .scramble_ready (scramble_ready),
     .dmrs_valid     (dmrs_valid),
-    .dmrs_beat      (dmrs_beat),
+    .dmrs_first     (dmrs_first),
     .sequence_bits  (sequence_bits),
     .scramble_x1    (scramble_x1),
     .scramble_x2    (scramble_x2)

@@ -11,7 +11,7 @@ module ssbs_dmrs_generator
   output logic                     scramble_ready,
 
   input  logic                     dmrs_valid,
-  input  logic [6:0]               dmrs_beat,
+  input  logic                     dmrs_first,
   output logic [HYPOTHESES*4-1:0]  sequence_bits,
   output logic [HYPOTHESES*31-1:0] scramble_x1,
   output logic [HYPOTHESES*31-1:0] scramble_x2
@@ -148,7 +148,8 @@ module ssbs_dmrs_generator
   assign scramble_x1 = scramble_x1_states();
 
   // four steps per dmrs beat, beat 0 from the start states
-  assign first_beat = dmrs_beat == '0;
+  // beat 0 flag from a flop, since this select fans out to every lane's sign logic
+  assign first_beat = dmrs_first;
   assign current_x1 = first_beat ? X1_START : running_x1;
 
   always_comb begin

@@ -25,6 +25,7 @@ module ssbs_ingest
 
   output logic                    dmrs_valid,
   output logic [6:0]              dmrs_beat,
+  output logic                    dmrs_first,
   output logic [2*RE_WIDTH-1:0]   dmrs_data,
   output logic                    dmrs_half,
   input  logic                    correlator_ready,
@@ -308,6 +309,7 @@ module ssbs_ingest
       end
       if (head.dmrs) begin
         dmrs_beat <= head.index[6:0];
+        dmrs_first <= head.first;
         dmrs_data <= head.data;
         dmrs_half <= beat_half;
       end
