@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a flow run of the full design from a clean build folder. Timing
+is the func mode at SS (setup) and FF (hold) with 5% derates and 25 ps setup
+uncertainty; before the clock tree the parasitics are the placer's estimates.
+Overflow and DRC count are given once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - 4 segments
+     - 56a7dfd
+     - detailed placement
+     - -6.6
+     - -17.6
+     - 9.8
+     - not routed
+     - not routed
+     - 11,312
+     - 85,494
+     - segments.rst
+   * - 2 segments
+     - 71fe4ff
+     - detailed placement
+     - -25.5
+     - -74.5
+     - 9.4
+     - not routed
+     - not routed
+     - 8,995
+     - 67,892
+     - segments.rst, beat_zero_flag.rst
+   * - beat-0 flag
+     - 2b21b55
+     - detailed placement
+     - 2.1
+     - 0.0
+     - 9.8
+     - not routed
+     - not routed
+     - 9,136
+     - 68,552
+     - beat_zero_flag.rst
