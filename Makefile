@@ -13,7 +13,7 @@ export RUN_DIR := $(abspath $(RUN))
 export NUM_CORES
 export FLOW_SDC := $(abspath constraints/ssbs_flow.sdc)
 
-.PHONY: synth floorplan grid scan place detail early check clean FORCE
+.PHONY: synth floorplan grid scan place detail early check check-floorplan check-function check-model check-four-state clean FORCE
 synth: $(RUN)/synth.v
 floorplan: $(RUN)/floorplan.odb
 grid: $(RUN)/grid.odb
@@ -92,8 +92,77 @@ early: $(RUN)/place.odb
 
 # floorplan and scan targets of the placed database
 CHECK_DB ?= $(RUN)/place.odb
-check: $(RUN)/place.odb
+check-floorplan: $(RUN)/place.odb
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# bench, coverage and mutants on the RTL
+check-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
+
+check-model:
+	python3 model/test_model.py
+
+check-four-state:
+	sh tests/four_state/run.sh $(BUILD)/four_state
+
+# the test command: every check runs, and the count of failures decides
+CHECKS := check-model check-function check-four-state early check-floorplan
+check:
+	@passed=0; failed=0; \
+	for target in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check failed: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(RUN)
+
+# clock tree, routing and layout
+.PHONY: cts route final clocks
+cts: $(RUN)/cts.odb
+route: $(RUN)/route.odb
+final: $(RUN)/final.gds
+
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+inputs_cts := flow/common.tcl flow/cts.tcl $(SDC_FILES) $(HASH)/detail
+inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
+inputs_final := $(HASH)/route
+
+$(HASH)/cts: $(HASH)/detail
+$(HASH)/route: $(HASH)/cts
+$(HASH)/final: $(HASH)/route
+
+$(RUN)/cts.odb: $(HASH)/cts | $(RUN)/detail.odb
+	$(STAGE) flow/cts.tcl
+
+$(RUN)/route.odb: $(HASH)/route | $(RUN)/cts.odb
+	$(STAGE) flow/route.tcl
+
+# GDS from the routed DEF, with the platform's layer map and the cells' own GDS
+# The technology file names its LEFs relative to the DEF's folder, so it is written
+# there. The SRAMs have no layout and stay empty.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(RUN)/final.gds: $(HASH)/final | $(RUN)/route.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(RUN)/final.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(RUN)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/route.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RUN)/final.gds.new \
+	  -rd tech_file=$(RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(RUN)/logs/final_gds.log 2>&1
+	mv $(RUN)/final.gds.new $@
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/route.def -rd png_file=$(RUN)/reports/final.png
+
+# skew, insertion delay and port registers against the mean arrival
+CLOCK_STAGE ?= cts
+clocks: $(RUN)/$(CLOCK_STAGE).odb
+	status=0; for mode in func shift; do \
+	  STAGE=$(CLOCK_STAGE) MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
+	    -log $(RUN)/logs/$(CLOCK_STAGE)_clocks_$$mode.log scripts/clock_report.tcl || status=1; \
+	done; exit $$status

@@ -681,7 +681,7 @@ Scan
 Every flop except the synchronizer and reset synchronizer flops is a scan
 flop (``SDFH``). The functional flops are exchanged for scan flops in the
 database after floorplanning. The flops form 12 chains, each within 5% of
-the mean length of about 750 flops, stitched by location after global
+the mean length (641 flops at 2 segments), stitched by location after global
 placement from ``scan_in[i]`` to ``scan_out[i]``. The scan ports sit on the
 south edge. The RTL ties ``scan_out`` low, and stitching connects it.
 
@@ -698,6 +698,13 @@ buffered so that it meets the Liberty slew limit at 100 MHz.
 The chain order is written as a scan DEF. The flops between two domain
 changes form a segment that placement may reorder, and each lockup latch
 keeps its place between its two segments.
+
+In the shift mode the hold checks into the first stage of every two-flop
+synchronizer are cut, as in the func mode. This is safe because those flops
+lie on no chain: while ``scan_en`` is high every chain flop loads its scan
+input, so no shifted bit depends on a synchronizer's value, and a hold miss
+at a first stage can change only that stage's own content, which shift
+never reads.
 
 Sizing
 ------

@@ -84,14 +84,25 @@ proc module_paths {netlist pattern} {
 }
 
 # Buffers that repair adds inside the accumulator file join its fence group, so the
-# legalizer keeps them inside the fence with the cells that they drive.
+# legalizer keeps them in the fence with the cells that they drive. Each one is first
+# moved to the nearest point of the fence, because the legalizer otherwise pulls
+# the whole group about to make room for cells that arrive from outside.
 proc join_fence {} {
   set block [ord::get_db_block]
-  set group [lindex [[$block findRegion accumulator_file] getGroups] 0]
+  set region [$block findRegion accumulator_file]
+  set group [lindex [$region getGroups] 0]
+  set fence [lindex [$region getBoundaries] 0]
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [string match u_correlator/u_accumulator_file/* [$inst getName]]} {
-      $group addInst $inst
+    if {[$inst getGroup] ne "NULL" || ![string match u_correlator/u_accumulator_file/* [$inst getName]]} {
+      continue
     }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - $width)}]
+    set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - $height)}]
+    $inst setLocation $x $y
+    $group addInst $inst
   }
 }
 
