@@ -35,5 +35,5 @@ done
 iverilog -g2012 -o "$build/four_state.vvp" \
   "$here/four_state_tb.v" "$build/ssbs_flat.v" "$here/ICGx1_ASAP7_75t_L.v" \
   "$build/fakeram_256x128.v" "$build/fakeram_256x64.v"
-vvp -n "$build/four_state.vvp" | grep -v "^warning: ce_in" | tee "$build/four_state.log"
+vvp -n "$build/four_state.vvp" | grep -v -e "^warning: ce_in" -e "\$finish called" | tee "$build/four_state.log"
 tail -1 "$build/four_state.log" | grep -qx "FOUR STATE PASS"
