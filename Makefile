@@ -153,10 +153,10 @@ $(RUN)/final.gds: $(HASH)/final | $(RUN)/route.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(RUN)/final.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(RUN)
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/route.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RUN)/final.gds.new \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RUN)/final_stream.gds \
 	  -rd tech_file=$(RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(RUN)/logs/final_gds.log 2>&1
-	mv $(RUN)/final.gds.new $@
+	mv $(RUN)/final_stream.gds $@
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/route.def -rd png_file=$(RUN)/reports/final.png
 
 # skew, insertion delay and port registers against the mean arrival
@@ -166,3 +166,25 @@ clocks: $(RUN)/$(CLOCK_STAGE).odb
 	  STAGE=$(CLOCK_STAGE) MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
 	    -log $(RUN)/logs/$(CLOCK_STAGE)_clocks_$$mode.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# project target checks and hand-off views
+.PHONY: targets views
+TARGETS_DB = $(firstword $(shell ls -t $(RUN)/route.odb $(RUN)/detail.odb 2>/dev/null))
+targets:
+	@mkdir -p $(RUN)/logs
+	CHECK_DB=$(TARGETS_DB) CHECK_MODE=func $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
+	  -log $(RUN)/logs/targets.log scripts/check_targets.tcl
+
+# Each corner's parasitics and timing model come from a session of their own, and the
+# constraints need both SPEF files, the model the func constraints.
+VIEW_DB ?= $(RUN)/route.odb
+VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
+views: $(VIEW_DB)
+	@mkdir -p $(RUN)/logs
+	VIEW_STEP=netlist $(VIEW) -log $(RUN)/logs/views_netlist.log flow/views.tcl
+	VIEW_STEP=parasitics VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_parasitics_ss.log flow/views.tcl
+	VIEW_STEP=parasitics VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_parasitics_ff.log flow/views.tcl
+	VIEW_STEP=constraints VIEW_MODE=func $(VIEW) -log $(RUN)/logs/views_func.log flow/views.tcl
+	VIEW_STEP=constraints VIEW_MODE=shift $(VIEW) -log $(RUN)/logs/views_shift.log flow/views.tcl
+	VIEW_STEP=model VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_model_ss.log flow/views.tcl
+	VIEW_STEP=model VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_model_ff.log flow/views.tcl

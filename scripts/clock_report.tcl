@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# skew, insertion delay and port registers of a stage after the tree, in one sign-off mode
+set stage $::env(STAGE)
+set mode $::env(MODE)
+read_db $run/$stage.odb
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints ssbs_$mode.sdc]
+flow_settings
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# {clock {pin {corner seconds}}} at every register clock pin, SRAMs left out
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set failed 0
+foreach clock {clk pclk} {
+  if {![dict exists $latencies $clock]} {
+    puts "no propagated arrival for $clock"
+    set failed 1
+  }
+}
+
+# registers on port paths
+# Clocks, resets and scan_en carry no budget. The scan ports have one only in shift mode.
+set skipped {clk pclk rst_n presetn scan_en}
+if {$mode ne "shift"} {
+  lappend skipped scan_in* scan_out*
+}
+set port_registers {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set skip 0
+  foreach pattern $skipped {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} continue
+  set input [expr {[get_property $port direction] eq "input"}]
+  set paths [find_timing_paths {*}[expr {$input ? "-from" : "-to"}] $port -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $paths {
+    set path [$path_end path]
+    set pin [expr {$input ? [$path_end pin] : [[$path start_path] pin]}]
+    if {[$pin is_top_level_port]} continue
+    dict lappend port_registers [get_full_name [$pin instance]]/CLK $name
+  }
+}
+
+set out [open $reports/${stage}_clocks_$mode.rpt w]
+puts $out "stage $stage, mode $mode, placement parasitics, ps"
+puts $out [format "%-6s %-5s %9s %9s %9s %7s %11s %11s %7s" clock corner registers insertion minimum maximum port_regs worst_port limit]
+set worst_lines {}
+foreach clock {clk pclk} {
+  if {![dict exists $latencies $clock]} continue
+  set period [get_property [get_clocks $clock] period]
+  set limit [expr {max(0.05 * $period, 30.0)}]
+  set pins [dict get $latencies $clock]
+  set by_name {}
+  dict for {pin corners} $pins {
+    dict set by_name [get_full_name $pin] $corners
+  }
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    dict for {pin ports} $port_registers {
+      if {![dict exists $by_name $pin]} continue
+      set match [dict get $by_name $pin]
+      incr count
+      set offset [expr {[dict get $match $corner] * 1e12 - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin "$pin ([lindex $ports 0])"
+      }
+    }
+    if {!$count || abs($worst) > $limit} {
+      set failed 1
+    }
+    puts $out [format "%-6s %-5s %9d %9.1f %9.1f %7.1f %11d %11.1f %7.1f" $clock $corner [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $count $worst $limit]
+    lappend worst_lines "$clock $corner worst port register $worst_pin"
+  }
+}
+puts $out ""
+puts $out [join $worst_lines \n]
+puts $out [expr {$failed ? "FAIL" : "pass"}]
+close $out
+puts [exec cat $reports/${stage}_clocks_$mode.rpt]
+
+report_clock_skew
+exit $failed
