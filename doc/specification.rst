@@ -433,13 +433,15 @@ Floorplan
 Outline
 ~~~~~~~
 
-The standard cells are estimated at 7,000 µm², scan flops and taps
-included, and the six macros cover 5,618 µm². At 52% utilization the core
-needs 24,265 µm², which at a width to height of 1.5:1 is 190.8 x 127.2 µm.
-The core is rounded up to 192 x 128 µm (24,576 µm², 51.3%) and snapped to the
-site grid of 0.054 x 0.270 µm. The die adds a margin of 2.16 µm (eight rows)
-on every side for the pins, about 196.3 x 132.3 µm. The outline is fixed at
-RTL freeze.
+The floorplan sizes the core from the synthesized netlist. At 2 segments the
+standard cells cover 9,010 µm² once every flop is a scan flop, the taps
+116 µm² and the six macros 5,618 µm², 14,744 µm² in all. At 52% utilization
+the core needs 28,354 µm², which at a width to height of 1.5:1 is 206.2 x
+137.5 µm. Snapped to the site grid of 0.054 x 0.270 µm the core is 206.55 x
+137.70 µm (28,442 µm², 51.8%). The die adds a margin of 2.16 µm (eight rows)
+on every side for the pins, 210.87 x 142.02 µm. The plan estimated 7,000 µm²
+of cells and a core of about 192 x 128 µm, and the larger count of the built
+RTL moves the outline by the same ratio. The outline is fixed at RTL freeze.
 
 Data enter in the west and leave in the east, in two bands. The south band
 holds the LLR path from the RE buffer through the equalizer to the LLR banks.
