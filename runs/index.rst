@@ -53,3 +53,14 @@ Overflow and DRC count are given once the design is routed.
      - 9,136
      - 68,552
      - beat_zero_flag.rst
+   * - first route
+     - ad3c2af
+     - detailed route, fill, GDS
+     - -15.4 (global route)
+     - -199 (global route)
+     - 6.1 (global route)
+     - 0
+     - 0 router violations
+     - 9,718
+     - 74,294
+     - first_route.rst

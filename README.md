@@ -12,16 +12,18 @@ SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-Detailed placement at 2 segments (commit 2b21b55): LVT cells grey, SLVT cells
-orange, SRAM macros blue, M8 and M9 supply straps, soft blockages green.
-Drawn by `scripts/layout_picture.py` from the placed DEF.
+Routed layout at 2 segments (commit ad3c2af), with fill: LVT cells grey, SLVT
+cells orange, SRAM macros blue, M8 and M9 supply straps, soft blockages
+green. Drawn by `scripts/layout_picture.py` from the routed DEF.
 
 ## Status
 
 The design is not signed off. The RTL, model, testbench, constraints and
-the flow through detailed placement are complete, and the figures below come
-from commit 2b21b55. Clock tree, routing, GDS, the hand-off views and the
-whole sign-off run are open, and so is every target that only they measure.
+the flow through detailed placement are complete, and the placement figures
+below come from commit 2b21b55. The clock tree, routing and GDS stages of
+commit ad3c2af ran once on that placement, with no overflow and no router
+violations. The whole sign-off run on the routed design, the hand-off views
+and the RTL freeze are open, and so is every target that only they measure.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -29,6 +31,9 @@ whole sign-off run are open, and so is every target that only they measure.
 | APB clock, func mode | 4 ns, asynchronous | included in the func figures above | runs/beat_zero_flag.rst |
 | Scan shift | 10 ns | setup WNS +613 ps (placement parasitics) | runs/beat_zero_flag.rst |
 | Hold | 8 ps uncertainty, SS and FF | +9.8 ps func, +10.1 ps shift at FF (placement parasitics) | runs/beat_zero_flag.rst |
+| Routed timing | setup and hold met in both modes | -15.4 ps setup, +6.1 ps hold after repair at global route; extracted figures wait for the sign-off run | runs/first_route.rst |
+| Port registers | within 40.7 ps of the mean arrival on clk | 29.3 ps at SS, 28.3 ps at FF after routing | runs/first_route.rst |
+| Routing | no overflow, no router violations, signals on M1 to M7 | 0 overflow, 0 violations | runs/first_route.rst |
 | Port budgets, uncertainty, derates | as the specification | `signoff --early`: sdc and constrained pass | CI |
 | SLVT share | at most 28% | 14.7% | runs/beat_zero_flag.rst |
 | Utilization at the floorplan | 52% | 51.84% with scan flops, taps and macros | runs/beat_zero_flag.rst |
@@ -38,7 +43,7 @@ whole sign-off run are open, and so is every target that only they measure.
 | Throughput | at most 450 cycles per candidate | 445 cycles | bench, test=workload |
 | Scan chains | 12, each within 5% of the mean | 12 of 641 flops, within 0.05%, 5 lockup latches | runs/beat_zero_flag.rst |
 | Static IR drop | 3% per rail | not run | open |
-| Accumulator file area and read/write slack | from the routed database | not routed | open |
+| Accumulator file area and read/write slack | from the routed database | 929 um2 in a fence of 2,793 um2; read +506 ps, write +113 ps with placement parasitics, routed figures open | scripts/check_targets.tcl |
 | Hand-off views | GDS, LEF, netlist, SS and FF Liberty, scan DEF | not built | open |
 
 Timing before the clock tree uses the placer's parasitics, and every figure
