@@ -32,19 +32,19 @@ and the RTL freeze are open, and so is every target that only they measure.
 | Scan shift | 10 ns | setup WNS +613 ps (placement parasitics) | runs/beat_zero_flag.rst |
 | Hold | 8 ps uncertainty, SS and FF | +9.8 ps func, +10.1 ps shift at FF (placement parasitics) | runs/beat_zero_flag.rst |
 | Routed timing | setup and hold met in both modes | -15.4 ps setup, +6.1 ps hold after repair at global route; extracted figures wait for the sign-off run | runs/first_route.rst |
-| Port registers | within 40.7 ps of the mean arrival on clk | 29.3 ps at SS, 28.3 ps at FF after routing | runs/first_route.rst |
+| Port registers | within 40.7 ps of the mean arrival on clk | 35.4 ps at SS, 31.2 ps at FF (routed, extracted) | make targets |
 | Routing | no overflow, no router violations, signals on M1 to M7 | 0 overflow, 0 violations | runs/first_route.rst |
 | Port budgets, uncertainty, derates | as the specification | `signoff --early`: sdc and constrained pass | CI |
 | SLVT share | at most 28% | 14.7% | runs/beat_zero_flag.rst |
 | Utilization at the floorplan | 52% | 51.84% with scan flops, taps and macros | runs/beat_zero_flag.rst |
 | Outline | rectangle of about 1.5:1 | core 206.55 x 137.70 um, die 210.87 x 142.02 um | runs/beat_zero_flag.rst |
-| Placed cells | about 50,000 (estimate) | 68,552 at 2 segments | runs/segments.rst |
+| Placed cells | about 50,000 (estimate) | 68,552 placed, 74,294 after the tree and routing repair | runs/segments.rst, make targets |
 | Decision tail | at most 26 cycles | 18 cycles | bench, test=workload |
 | Throughput | at most 450 cycles per candidate | 445 cycles | bench, test=workload |
 | Scan chains | 12, each within 5% of the mean | 12 of 641 flops, within 0.05%, 5 lockup latches | runs/beat_zero_flag.rst |
 | Static IR drop | 3% per rail | not run | open |
-| Accumulator file area and read/write slack | from the routed database | 929 um2 in a fence of 2,793 um2; read +506 ps, write +113 ps with placement parasitics, routed figures open | scripts/check_targets.tcl |
-| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, scan DEF | not built | open |
+| Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 929 um2 in 7,048 cells, all inside the 2,793 um2 fence; read +467 ps, write +58 ps (func, SS, extracted) | make targets |
+| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | built by `make views` and `make final` from the first routed database; not yet checked by a whole sign-off run | open |
 
 Timing before the clock tree uses the placer's parasitics, and every figure
 that rests on the fakeram Liberty (typical view only, derated by 10%) is an
