@@ -64,3 +64,14 @@ Overflow and DRC count are given once the design is routed.
      - 9,718
      - 74,294
      - first_route.rst
+   * - first sign-off
+     - ad3c2af
+     - whole sign-off run
+     - +1.5 (extracted)
+     - 0
+     - +0.9 func, -16.2 shift
+     - 0
+     - 0
+     - 9,725
+     - 74,294
+     - first_signoff.rst

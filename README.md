@@ -18,37 +18,41 @@ green. Drawn by `scripts/layout_picture.py` from the routed DEF.
 
 ## Status
 
-The design is not signed off. The RTL, model, testbench, constraints and
-the flow through detailed placement are complete, and the placement figures
-below come from commit 2b21b55. The clock tree, routing and GDS stages of
-commit ad3c2af ran once on that placement, with no overflow and no router
-violations. The whole sign-off run on the routed design, the hand-off views
-and the RTL freeze are open, and so is every target that only they measure.
+The design is not signed off. The first whole run of `signoff run
+signoff/ssbs.toml` on the routed design ended SIGNOFF FAIL with 26 checks
+passed and three open: hold in the shift mode, slew and port buffers in the
+electrical check, and the record of figures (runs/first_signoff.rst). Each
+open item stands in signoff/pending with its figure. The RTL is not frozen
+yet. The figures below come from that run (RTL of commit 2b21b55, flow
+stages of commit ad3c2af) unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, func mode | 813.8 ps at SS 0.63 V 100 C | setup WNS +2.1 ps, TNS 0 (placement parasitics, before the clock tree) | runs/beat_zero_flag.rst |
-| APB clock, func mode | 4 ns, asynchronous | included in the func figures above | runs/beat_zero_flag.rst |
-| Scan shift | 10 ns | setup WNS +613 ps (placement parasitics) | runs/beat_zero_flag.rst |
-| Hold | 8 ps uncertainty, SS and FF | +9.8 ps func, +10.1 ps shift at FF (placement parasitics) | runs/beat_zero_flag.rst |
-| Routed timing | setup and hold met in both modes | -15.4 ps setup, +6.1 ps hold after repair at global route; extracted figures wait for the sign-off run | runs/first_route.rst |
-| Port registers | within 40.7 ps of the mean arrival on clk | 35.4 ps at SS, 31.2 ps at FF (routed, extracted) | make targets |
-| Routing | no overflow, no router violations, signals on M1 to M7 | 0 overflow, 0 violations | runs/first_route.rst |
-| Port budgets, uncertainty, derates | as the specification | `signoff --early`: sdc and constrained pass | CI |
-| SLVT share | at most 28% | 14.7% | runs/beat_zero_flag.rst |
-| Utilization at the floorplan | 52% | 51.84% with scan flops, taps and macros | runs/beat_zero_flag.rst |
-| Outline | rectangle of about 1.5:1 | core 206.55 x 137.70 um, die 210.87 x 142.02 um | runs/beat_zero_flag.rst |
-| Placed cells | about 50,000 (estimate) | 68,552 placed, 74,294 after the tree and routing repair | runs/segments.rst, make targets |
+| Core clock, func mode | 813.8 ps, setup at SS | +1.5 ps at SS, +49.5 ps at TT, +72.7 ps at FF | sign-off slack |
+| Hold, func mode | 8 ps uncertainty, SS and FF | +20.1 ps at SS, +0.9 ps at FF | sign-off slack |
+| APB clock | 4 ns, asynchronous | included in the func figures above | sign-off slack |
+| Scan shift | 10 ns | setup +620.5 ps at SS; hold -16.2 ps at FF on 41 endpoints (open) | sign-off slack |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and exceptions pass | sign-off |
+| Port registers | within 40.7 ps of the mean clk arrival | 35.4 ps | sign-off clocks |
+| Clock tree | built, sharp edges | skew 96 ps, clock-pin slew 40.5 ps | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at each port | 20 pins up to 345 ps against 320 ps; 44 ports unbuffered (open) | sign-off electrical |
+| SLVT share | at most 28% | 14.3% | make targets |
+| Utilization at the floorplan | 52% | 51.84% with scan flops, taps and macros (54.35% routed) | runs/beat_zero_flag.rst |
+| Outline | rectangle of about 1.5:1 | core 206.55 x 137.70 um, die 210.87 x 142.02 um | sign-off placement |
+| Placed cells | about 50,000 (estimate) | 74,294 (open) | sign-off placement |
+| Routing | no overflow or violations, signals on M1 to M7 | 0 overflow, 0 violations, 360 mm | sign-off routing |
+| DRC and LVS | no error beyond a stock block's | drc and lvs pass | sign-off |
+| Static IR drop | 3% per rail | 2.32% (estimate: macro power assumed) | sign-off ir |
+| Power | | 53.1 mW at TT on the workload (estimate) | sign-off power |
 | Decision tail | at most 26 cycles | 18 cycles | bench, test=workload |
 | Throughput | at most 450 cycles per candidate | 445 cycles | bench, test=workload |
-| Scan chains | 12, each within 5% of the mean | 12 of 641 flops, within 0.05%, 5 lockup latches | runs/beat_zero_flag.rst |
-| Static IR drop | 3% per rail | not run | open |
+| Scan chains | 12, each within 5% of the mean | 12 of 641 or 642 flops, 5 lockup latches | make check-floorplan |
 | Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 929 um2 in 7,048 cells, all inside the 2,793 um2 fence; read +467 ps, write +58 ps (func, SS, extracted) | make targets |
-| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | built by `make views` and `make final` from the first routed database; not yet checked by a whole sign-off run | open |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 96.7% and 90.0% | sign-off |
+| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | built by `make final` and `make views` from the routed database | build/ssbs/views |
 
-Timing before the clock tree uses the placer's parasitics, and every figure
-that rests on the fakeram Liberty (typical view only, derated by 10%) is an
-estimate.
+Every figure that rests on the fakeram Liberty (typical view only, derated
+by 10%) or on the assumed macro power is an estimate.
 
 ## Layout of the repository
 
@@ -80,6 +84,10 @@ its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
                        # and the floorplan and scan check
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
+    make final         # clock tree, routing, fill and GDS
+    make views         # LEF, netlists, SPEF, SDC, SS and FF Liberty, scan DEF
+    make targets       # placed cells, SLVT share, accumulator file, port registers
+    signoff run signoff/ssbs.toml   # the whole sign-off run on the routed design
 
 `build/` holds every result and is rebuilt from committed files. A stage is
 redone when the content of its inputs changes.
