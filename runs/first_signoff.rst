@@ -54,3 +54,7 @@ database. The slew misses are 16 to 20 pins inside the accumulator file,
 up to 25 ps over the limit. The port-buffer misses are outputs, among them
 the APB read data, that are driven by logic with no buffer at the port.
 The record check needs runs/signoff.csv, which a run with --record writes.
+
+A second run with --record, after the three misses were listed in
+signoff/pending, wrote runs/signoff.csv and ended
+``SIGNOFF OPEN ssbs (not signed off): 26 passed; open: slack, electrical``.

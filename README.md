@@ -18,11 +18,11 @@ green. Drawn by `scripts/layout_picture.py` from the routed DEF.
 
 ## Status
 
-The design is not signed off. The first whole run of `signoff run
-signoff/ssbs.toml` on the routed design ended SIGNOFF FAIL with 26 checks
-passed and three open: hold in the shift mode, slew and port buffers in the
-electrical check, and the record of figures (runs/first_signoff.rst). Each
-open item stands in signoff/pending with its figure. The RTL is not frozen
+The design is not signed off. The whole run of `signoff run
+signoff/ssbs.toml` on the routed design ends SIGNOFF OPEN: 26 checks pass,
+and hold in the shift mode and slew and port buffers in the electrical check
+stand in signoff/pending with their figures (runs/first_signoff.rst). A
+second run with --record wrote runs/signoff.csv. The RTL is not frozen
 yet. The figures below come from that run (RTL of commit 2b21b55, flow
 stages of commit ad3c2af) unless the source says otherwise.
 
