@@ -2,9 +2,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_design $run/place.odb
 
+# port buffers
+# Every port that switches meets a buffer, so that its load and drive do not depend
+# on where the logic behind it is placed.
+buffer_ports -inputs -outputs
+
 # electrical repair, which also buffers scan_en for its slew at shift speed
+# The slew margin covers the gap between the placement estimate and extraction, which
+# left the accumulator file's address decode up to 25 ps over the limit at FF.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 join_fence
 detailed_placement
 check_placement -verbose

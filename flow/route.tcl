@@ -16,9 +16,9 @@ estimate_parasitics -global_routing
 report_stage route_global
 
 # repair on global-route parasitics
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 join_fence
 detailed_placement
@@ -45,5 +45,10 @@ write_db $run/route.odb
 write_def $run/route.def
 write_verilog $run/route.v
 
+# The extracted parasitics are read back for each corner, because a single read
+# leaves the fast corner on the slow one's values.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run/route.spef
+read_spef -corner slow $run/route.spef
+read_spef -corner fast $run/route.spef
 report_stage route
