@@ -119,27 +119,34 @@ check:
 clean:
 	rm -rf $(RUN)
 
-# clock tree, routing and layout
-.PHONY: cts route final clocks
+# clock tree, routing, repair and layout
+.PHONY: cts route eco final clocks
 cts: $(RUN)/cts.odb
 route: $(RUN)/route.odb
+eco: $(RUN)/eco.odb
 final: $(RUN)/final.gds
 
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 inputs_cts := flow/common.tcl flow/cts.tcl $(SDC_FILES) $(HASH)/detail
 inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
-inputs_final := $(HASH)/route
+inputs_eco := flow/common.tcl flow/eco.tcl $(SDC_FILES) $(HASH)/route
+inputs_final := scripts/layout_picture.py $(HASH)/eco
 
 $(HASH)/cts: $(HASH)/detail
 $(HASH)/route: $(HASH)/cts
-$(HASH)/final: $(HASH)/route
+$(HASH)/eco: $(HASH)/route
+$(HASH)/final: $(HASH)/eco
 
 $(RUN)/cts.odb: $(HASH)/cts | $(RUN)/detail.odb
 	$(STAGE) flow/cts.tcl
 
 $(RUN)/route.odb: $(HASH)/route | $(RUN)/cts.odb
 	$(STAGE) flow/route.tcl
+
+# last repairs on the extracted, routed database
+$(RUN)/eco.odb: $(HASH)/eco | $(RUN)/route.odb
+	$(STAGE) flow/eco.tcl
 
 # GDS from the routed DEF, with the platform's layer map and the cells' own GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written
@@ -149,18 +156,18 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-$(RUN)/final.gds: $(HASH)/final | $(RUN)/route.odb
+$(RUN)/final.gds: $(HASH)/final | $(RUN)/eco.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(RUN)/final.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(RUN)
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/route.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/eco.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RUN)/final_stream.gds \
 	  -rd tech_file=$(RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(RUN)/logs/final_gds.log 2>&1
 	mv $(RUN)/final_stream.gds $@
-	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/route.def -rd png_file=$(RUN)/reports/final.png
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/eco.def -rd png_file=$(RUN)/reports/final.png
 
 # skew, insertion delay and port registers against the mean arrival
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= eco
 clocks: $(RUN)/$(CLOCK_STAGE).odb
 	status=0; for mode in func shift; do \
 	  STAGE=$(CLOCK_STAGE) MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
@@ -169,7 +176,7 @@ clocks: $(RUN)/$(CLOCK_STAGE).odb
 
 # project target checks and hand-off views
 .PHONY: targets views
-TARGETS_DB = $(firstword $(shell ls -t $(RUN)/route.odb $(RUN)/detail.odb 2>/dev/null))
+TARGETS_DB = $(firstword $(shell ls -t $(RUN)/eco.odb $(RUN)/route.odb $(RUN)/detail.odb 2>/dev/null))
 targets:
 	@mkdir -p $(RUN)/logs
 	CHECK_DB=$(TARGETS_DB) CHECK_MODE=func $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
@@ -177,7 +184,7 @@ targets:
 
 # Each corner's parasitics and timing model come from a session of their own, and the
 # constraints need both SPEF files, the model the func constraints.
-VIEW_DB ?= $(RUN)/route.odb
+VIEW_DB ?= $(RUN)/eco.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
 views: $(VIEW_DB)
 	@mkdir -p $(RUN)/logs
@@ -188,3 +195,28 @@ views: $(VIEW_DB)
 	VIEW_STEP=constraints VIEW_MODE=shift $(VIEW) -log $(RUN)/logs/views_shift.log flow/views.tcl
 	VIEW_STEP=model VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_model_ss.log flow/views.tcl
 	VIEW_STEP=model VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_model_ff.log flow/views.tcl
+
+# scan shift through every chain of the hand-off netlist
+BREAK_CHAIN ?=
+check-scan-shift:
+	sh tests/scan_shift/run.sh $(RUN)/views/$(DESIGN).v $(RUN)/views/$(DESIGN).scandef $(BUILD)/scan_shift $(BREAK_CHAIN)
+
+# each own check on a broken copy of its input, which it must fail
+check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb
+	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(BUILD)/bad_inputs
+
+# The whole sign-off: every stage to GDS, the views, the command and the project's own
+# checks of the final database. Every check runs, and the count of failures decides.
+SIGNOFF_ARGS ?=
+SIGNOFF_CHECKS := targets clocks check-four-state check-scan-shift check-bad-inputs
+.PHONY: signoff check-scan-shift check-bad-inputs
+signoff: $(RUN)/final.gds
+	$(MAKE) --no-print-directory views
+	@passed=0; failed=0; \
+	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=1; else failed=1; echo "check failed: signoff run"; fi; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check failed: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

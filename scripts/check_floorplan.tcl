@@ -198,7 +198,7 @@ if {$region eq "NULL"} {
   check fence_type [expr {[$region getRegionType] eq "INCLUSIVE"}] [$region getRegionType]
   check fence_members [expr {$members > 0 && ![llength $stray]}] [expr {[llength $stray] ? "[llength $stray] of $members outside, first [lindex $stray 0]" : "$members cells inside"}]
   set density [expr {100 * $file_area / [area $fence]}]
-  check fence_density [expr {$density <= 60.5 && [area $fence] >= 2700}] [format "%.1f%% of %.0f um2, at most 60%% of at least 2,790 um2" $density [area $fence]]
+  check fence_density [expr {$density <= 60.0 && [area $fence] >= 2790}] [format "%.1f%% of %.0f um2, at most 60%% of at least 2,790 um2" $density [area $fence]]
 }
 
 # scan chains

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "route"
+stage = "eco"
 
 [files]
 synth = "build/ssbs/synth.v"
