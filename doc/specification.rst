@@ -708,6 +708,12 @@ input, so no shifted bit depends on a synchronizer's value, and a hold miss
 at a first stage can change only that stage's own content, which shift
 never reads.
 
+Every other path between the two clocks keeps its hold check in the shift
+mode, because both clocks then come from the tester with aligned edges. The
+flow's merged constraints check hold on these paths in the same way, so the
+hold repair of every stage covers them. Without it the configuration
+registers missed hold into the core's sampled copy by up to 16 ps at FF.
+
 Sizing
 ------
 
