@@ -35,11 +35,14 @@ foreach net [$block getNets] {
 }
 
 # repair on extracted parasitics
-# Nets that the repair changes fall back to estimates until the next extraction.
+# Nets that the repair changes have no parasitics until the next extraction, so a
+# pin swap or a new buffer looks better here than it routes. Setup is repaired by
+# threshold voltage and size only, which keep the extracted nets, with 3 ps to spare.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
 # Cells that kept their master and place are locked, so only new and resized cells move.

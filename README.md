@@ -82,12 +82,17 @@ its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
     make check         # the test command: sign-off function checks, model self-check,
                        # four-state check, flow through global placement, early sign-off
                        # and the floorplan and scan check
+    make signoff       # every stage to GDS, the hand-off views, the whole sign-off run
+                       # and the own checks of the final database
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
-    make final         # clock tree, routing, fill and GDS
+    make final         # clock tree, routing, ECO, fill and GDS
     make views         # LEF, netlists, SPEF, SDC, SS and FF Liberty, scan DEF
     make targets       # placed cells, SLVT share, accumulator file, port registers
-    signoff run signoff/ssbs.toml   # the whole sign-off run on the routed design
+    make clocks        # skew, insertion delay and port registers in both modes
+    make check-scan-shift    # a pattern through every chain of the hand-off netlist
+    make check-bad-inputs    # each own check on a broken copy of its input
 
 `build/` holds every result and is rebuilt from committed files. A stage is
-redone when the content of its inputs changes.
+redone when the content of its inputs changes. `make signoff
+SIGNOFF_ARGS=--record` also renews runs/signoff.csv.
