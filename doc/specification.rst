@@ -706,7 +706,10 @@ synchronizer are cut, as in the func mode. This is safe because those flops
 lie on no chain: while ``scan_en`` is high every chain flop loads its scan
 input, so no shifted bit depends on a synchronizer's value, and a hold miss
 at a first stage can change only that stage's own content, which shift
-never reads.
+never reads. The scan shift simulation of the hand-off netlist
+(``make check-scan-shift``) holds the output of every first stage unknown
+for the whole shift and requires every chain to deliver its pattern with no
+unknown bit, so a chain that read a first stage would fail it.
 
 Every other path between the two clocks keeps its hold check in the shift
 mode, because both clocks then come from the tester with aligned edges. The

@@ -113,7 +113,18 @@ if [ -s "$build/missing_cells.txt" ]; then
   fail "no model for: $(tr '\n' ' ' < "$build/missing_cells.txt")"
 fi
 
-# broken chain, middle flop's SI tied low
+# synchronizer first stages
+# Shift mode has no hold check into them, which is safe only while no chain reads one.
+# Their outputs are forced unknown for the whole shift, so any chain that does read
+# one shows unknown bits at scan_out.
+awk '/^ [A-Za-z]/ && $2 ~ /first_stage/ { name = $2; inside = 1 }
+  inside && match($0, /\.QN\([^)]*\)/) { print name, substr($0, RSTART + 4, RLENGTH - 5); inside = 0 }
+  inside && /\);[ \t]*$/ { inside = 0 }' "$netlist" > "$build/first_stages.txt"
+[ -s "$build/first_stages.txt" ] || fail "no synchronizer first stage with a QN output in $netlist"
+awk '{ print "force dut." $1 " .QN = 1'"'"'bx;" }' "$build/first_stages.txt" > "$build/first_stages.vh"
+echo "$(wc -l < "$build/first_stages.txt") synchronizer first stages forced unknown"
+
+# broken chain, middle flop's SI taken from a synchronizer first stage
 design=$netlist
 if [ -n "$break_chain" ]; then
   length=$(awk -v chain="$break_chain" '$1 == chain { count++ } END { print count + 0 }' "$build/chain_members.txt")
@@ -122,18 +133,22 @@ if [ -n "$break_chain" ]; then
     "$build/chain_members.txt" | sed 's/\\//g')
   [ -n "$cut_flop" ] || fail "no flop $middle in chain $break_chain"
   design=$build/netlist_broken.v
-  awk -v flop="$cut_flop" '
+  stage_net=$(head -n 1 "$build/first_stages.txt" | cut -d ' ' -f 2-)
+  STAGE_NET=$stage_net awk -v flop="$cut_flop" '
     $2 == flop || $2 == "\\" flop { inside = 1 }
-    inside && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") { cut++ }
+    inside && match($0, /\.SI\([^)]*\)/) {
+      $0 = substr($0, 1, RSTART - 1) ".SI(" ENVIRON["STAGE_NET"] ")" substr($0, RSTART + RLENGTH)
+      cut++
+    }
     { print }
     inside && /\);[ \t]*$/ { inside = 0 }
     END { if (cut != 1) exit 1 }
   ' "$netlist" > "$design" || fail "SI of $cut_flop not found in $netlist"
-  echo "chain $break_chain cut at flop $middle of $length: $cut_flop"
+  echo "chain $break_chain cut at flop $middle of $length: $cut_flop reads $stage_net"
 fi
 
 # compile and shift
-timeout 600 iverilog -g2012 -s scan_shift_tb -o "$build/scan_shift.vvp" \
+timeout 600 iverilog -g2012 -I "$build" -s scan_shift_tb -o "$build/scan_shift.vvp" \
   "$here/scan_shift_tb.sv" "$design" $models || fail "compile failed"
 
 status=0

@@ -84,6 +84,10 @@ module scan_shift_tb;
   reg     observed;
 
   initial begin
+`include "first_stages.vh"
+  end
+
+  initial begin
     if (!$value$plusargs("lengths=%s", length_file)) begin
       $display("no +lengths file given");
       $display("SCAN SHIFT FAIL");
