@@ -75,3 +75,36 @@ Overflow and DRC count are given once the design is routed.
      - 9,725
      - 74,294
      - first_signoff.rst
+   * - crossing hold, port buffers
+     - 8610e80
+     - detailed route, fill, GDS
+     - -1.8 (extracted, flow SDC)
+     - -1.8
+     - 2.8
+     - 0
+     - 0 router violations
+     - 9,771
+     - 74,904
+     - eco_signoff.rst
+   * - ECO round 1
+     - ceda9fe
+     - ECO, whole sign-off run
+     - -1.8 (sign-off)
+     - -1.8
+     - +4.4 func and shift
+     - 0
+     - 0
+     - 9,772
+     - 74,917
+     - eco_signoff.rst
+   * - ECO round 2
+     - 5a29758
+     - ECO, whole sign-off run, PASS
+     - +3.2 (sign-off)
+     - 0
+     - +4.4 func and shift
+     - 0
+     - 0
+     - 9,772
+     - 74,917
+     - eco_signoff.rst
