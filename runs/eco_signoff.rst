@@ -140,7 +140,10 @@ The clone lay outside the project's usual place, so the lock had nothing to
 compare there. The whole run was repeated with ``--record`` in the project's
 checkout on the same build folder, where the lock was compared too. It ended
 ``SIGNOFF PASS ssbs: 28 passed`` with the same figures and wrote
-runs/signoff.csv. The own checks of ``make signoff`` ended ``5 passed, 1
+runs/signoff.csv. A last run with ``--release``, which allows nothing open
+and compares the figures with that file, ended
+``SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. The own checks of ``make signoff`` ended ``5 passed, 1
 failed``. ``make targets`` failed on the project's cell-count bar only:
 
 .. code-block:: text

@@ -222,14 +222,14 @@ status=0
 sh "$root/tests/scan_shift/run.sh" "$input/views/ssbs.v" "$input/views/ssbs.scandef" "$folder" 5 \
   > "$folder/check.log" 2>&1 || status=$?
 verdict=$(tail -1 "$folder/check.log")
-missing=$(awk '$1 ~ /^[0-9]+$/ && NF == 6 && $4 > 0 { print $1 }' "$folder/check.log" | tr '\n' ' ')
+missing=$(awk 'NF == 6 && $1 ~ /^[0-9]+$/ && $4 ~ /^[0-9]+$/ && $4 > 0 { print $1 }' "$folder/check.log" | tr '\n' ' ')
 if [ "$verdict" != "SCAN SHIFT FAIL" ] || [ $status -eq 0 ]; then
   miss scan_shift_chain_cut "the run ends in '$verdict', exit $status"
 elif [ "$missing" != "5 " ]; then
   miss scan_shift_chain_cut "chains with mismatches: '${missing}', not chain 5 alone"
 else
   sed -n 's/^chain 5 cut/  edit: chain 5 cut/p' "$folder/check.log"
-  catch scan_shift_chain_cut "$(awk '$1 == 5 && NF == 6' "$folder/check.log" | tr -s ' ')"
+  catch scan_shift_chain_cut "$(awk 'NF == 6 && $1 == 5 && $2 ~ /^[0-9]+$/' "$folder/check.log" | tr -s ' ')"
 fi
 end_case scan_shift_chain_cut
 

@@ -22,7 +22,8 @@ The block is signed off. `make signoff` from a clean clone of commit
 5a29758 rebuilt every stage to GDS, wrote the hand-off views and ran
 `signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS` in both modes
 at SS, TT and FF. The same run in the project's checkout, with the locked
-limits compared and `--record`, ended `SIGNOFF PASS ssbs: 28 passed`
+limits compared and `--record`, ended `SIGNOFF PASS ssbs: 28 passed`, and
+a run with `--release` ended `SIGNOFF PASS ssbs: 29 passed`
 (runs/eco_signoff.rst). The RTL is
 that of commit 2b21b55. The figures below come from that run unless the
 source says otherwise.
