@@ -135,7 +135,7 @@ a window with the same configuration needs only steps 3 to 7.
 Physical integration
 --------------------
 
-The LEF gives the outline, about 196.3 x 132.3 µm, and the pins. The
+The LEF gives the outline, 210.87 x 142.02 µm, and the pins. The
 neighbours should be placed to match the pin edges.
 
 .. list-table::
@@ -189,6 +189,9 @@ segments.
 
 Hand-off views
 --------------
+
+``make signoff`` writes the views to ``build/ssbs/views`` from the final
+database, ahead of the whole sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -140,7 +140,7 @@ The clone lay outside the project's usual place, so the lock had nothing to
 compare there. The whole run was repeated with ``--record`` in the project's
 checkout on the same build folder, where the lock was compared too. It ended
 ``SIGNOFF PASS ssbs: 28 passed`` with the same figures and wrote
-runs/signoff.csv. A last run with ``--release``, which allows nothing open
+runs/signoff.csv. A last run with ``--release``, which allows no open sign-off item
 and compares the figures with that file, ended
 ``SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults``. The own checks of ``make signoff`` ended ``5 passed, 1
