@@ -18,10 +18,11 @@ soft blockages green. Drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Status
 
-The block is signed off. `make signoff` from a clean clone of commit
-5a29758 rebuilt every stage to GDS, wrote the hand-off views and ran
-`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS` in both modes
-at SS, TT and FF. The same run in the project's checkout, with the locked
+The block is signed off. A clean clone built every stage from synthesis
+to the routed database at commit 8610e80. Updated to commit 5a29758, whose
+inputs to those stages are the same, it ran `make signoff`, which added the
+ECO stage, GDS and hand-off views and ran `signoff run signoff/ssbs.toml`.
+That run ended `SIGNOFF PASS` in both modes at SS, TT and FF. The same run in the project's checkout, with the locked
 limits compared and `--record`, ended `SIGNOFF PASS ssbs: 28 passed`, and
 a run with `--release` ended `SIGNOFF PASS ssbs: 29 passed`
 (runs/eco_signoff.rst). The RTL is
