@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 placed cells; synthesis may vary it by half
+# size ceiling: the planned 50,000 placed cells, doubled because synthesis settings
+# alone move the count by half; the trial synthesis at 2 segments gave 69,426
 cells = 100000
 
 [limits]
@@ -93,3 +94,9 @@ max = 450
 [[goal]]
 figure = "bench_decision_cycles"
 max = 26
+
+# outline fixed at RTL freeze: 52% utilization at 1.5:1 gave a die of
+# 210.87 um x 142.02 um (core 206.55 um x 137.70 um)
+[[goal]]
+figure = "die_area_um2"
+max = 29950
