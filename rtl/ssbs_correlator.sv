@@ -34,13 +34,12 @@ module ssbs_correlator
 
   // lane controls
   logic                          term_valid;
-  logic [1:0]                    term_low;
-  logic [1:0]                    term_high;
-  logic                          term_open;
-  logic                          term_close;
-  logic                          term_revisit;
-  logic [SLOT_WIDTH-1:0]         term_slot;
-  logic [2:0]                    term_segment;
+  logic [1:0]                    beat_low;
+  logic                          beat_open;
+  logic                          beat_close;
+  logic                          beat_revisit;
+  logic [SLOT_WIDTH-1:0]         beat_slot;
+  logic [2:0]                    beat_segment;
 
   // preloads
   logic [1:0]                    preload_lookup;
@@ -90,13 +89,12 @@ module ssbs_correlator
     .correlator_ready (correlator_ready),
     .correlator_busy  (correlator_busy),
     .term_valid       (term_valid),
-    .term_low         (term_low),
-    .term_high        (term_high),
-    .term_open        (term_open),
-    .term_close       (term_close),
-    .term_revisit     (term_revisit),
-    .term_slot        (term_slot),
-    .term_segment     (term_segment),
+    .beat_low         (beat_low),
+    .beat_open        (beat_open),
+    .beat_close       (beat_close),
+    .beat_revisit     (beat_revisit),
+    .beat_slot        (beat_slot),
+    .beat_segment     (beat_segment),
     .preload_lookup   (preload_lookup),
     .preload_capture  (preload_capture),
     .preload_segment  (preload_segment),
@@ -133,13 +131,12 @@ module ssbs_correlator
     .dmrs_data       (dmrs_data),
     .sequence_bits   (sequence_bits),
     .term_valid      (term_valid),
-    .term_low        (term_low),
-    .term_high       (term_high),
-    .term_open       (term_open),
-    .term_close      (term_close),
-    .term_revisit    (term_revisit),
-    .term_slot       (term_slot),
-    .term_segment    (term_segment),
+    .beat_low        (beat_low),
+    .beat_open       (beat_open),
+    .beat_close      (beat_close),
+    .beat_revisit    (beat_revisit),
+    .beat_slot       (beat_slot),
+    .beat_segment    (beat_segment),
     .preload_lookup  (lane_lookup),
     .preload_capture (lane_capture),
     .preload_segment (lane_preload_segment),

@@ -15,15 +15,12 @@ module ssbs_correlator_lane
   input  logic [3:0]             sequence_bits,
 
   input  logic                   term_valid,
-  input  logic [1:0]             term_low,
-  input  logic [1:0]             term_high,
-  input  logic                   term_open,
-  input  logic                   term_close,
-  input  logic                   term_revisit,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SLOT_WIDTH-1:0]  term_slot,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [2:0]             term_segment,
+  input  logic [1:0]             beat_low,
+  input  logic                   beat_open,
+  input  logic                   beat_close,
+  input  logic                   beat_revisit,
+  input  logic [SLOT_WIDTH-1:0]  beat_slot,
+  input  logic [2:0]             beat_segment,
 
   input  logic                   preload_lookup,
   input  logic                   preload_capture,
@@ -66,6 +63,16 @@ module ssbs_correlator_lane
 
   logic gated_clk;
   logic clock_enable;
+
+  logic [1:0]             term_low;
+  logic [1:0]             term_high;
+  logic                   term_open;
+  logic                   term_close;
+  logic                   term_revisit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOT_WIDTH-1:0]  term_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]             term_segment;
 
   term_t [1:0] product_i;
   term_t [1:0] product_q;
@@ -110,6 +117,20 @@ module ssbs_correlator_lane
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // lane controls, one cycle behind the dmrs bus
+  // Each lane keeps its own copy, since one register driving all eight lanes was the
+  // worst setup path. The copies load while dmrs_valid is high, which is every cycle
+  // before one in which term_valid is high, the only cycles that read them.
+  always_ff @(posedge gated_clk) begin
+    term_low     <= beat_low;
+    term_high    <= ~beat_low;
+    term_open    <= beat_open;
+    term_close   <= beat_close;
+    term_revisit <= beat_revisit;
+    term_slot    <= beat_slot;
+    term_segment <= beat_segment;
+  end
 
   // y times conj(d), one increment of each component left for the sum
   always_comb begin

@@ -18,13 +18,12 @@ module ssbs_correlator_schedule
   output logic                          correlator_busy,
 
   output logic                          term_valid,
-  output logic [1:0]                    term_low,
-  output logic [1:0]                    term_high,
-  output logic                          term_open,
-  output logic                          term_close,
-  output logic                          term_revisit,
-  output logic [SLOT_WIDTH-1:0]         term_slot,
-  output logic [2:0]                    term_segment,
+  output logic [1:0]                    beat_low,
+  output logic                          beat_open,
+  output logic                          beat_close,
+  output logic                          beat_revisit,
+  output logic [SLOT_WIDTH-1:0]         beat_slot,
+  output logic [2:0]                    beat_segment,
 
   output logic [1:0]                    preload_lookup,
   output logic [1:0]                    preload_capture,
@@ -222,6 +221,7 @@ module ssbs_correlator_schedule
   logic [2:0] beat_trigger_segment;
   logic [SLOT_WIDTH-1:0] beat_trigger_slot;
 
+  logic       term_close;
   logic       term_final;
   logic       push;
   logic       drain;
@@ -239,6 +239,14 @@ module ssbs_correlator_schedule
   assign beat_trigger_segment = TRIGGER_SEGMENTS[dmrs_beat];
   assign beat_trigger_slot = SLOT_WIDTH'(TRIGGER_SLOTS[dmrs_beat]);
 
+  // lane controls, registered in each lane
+  assign beat_low     = LOW_TABLE[dmrs_beat];
+  assign beat_open    = OPEN_TABLE[dmrs_beat];
+  assign beat_close   = CLOSE_TABLE[dmrs_beat];
+  assign beat_revisit = REVISIT_TABLE[dmrs_beat];
+  assign beat_slot    = SLOT_WIDTH'(SLOT_TABLE[dmrs_beat]);
+  assign beat_segment = CLOSED_TABLE[dmrs_beat];
+
   assign clock_enable = reset
                       | dmrs_valid
                       | term_valid
@@ -253,7 +261,7 @@ module ssbs_correlator_schedule
     .gated_clk   (gated_clk)
   );
 
-  // lane controls, one cycle behind the dmrs bus
+  // term valid, one cycle behind the dmrs bus
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       term_valid <= 1'b0;
@@ -263,14 +271,8 @@ module ssbs_correlator_schedule
   end
 
   always_ff @(posedge gated_clk) begin
-    term_low     <= LOW_TABLE[dmrs_beat];
-    term_high    <= ~LOW_TABLE[dmrs_beat];
-    term_open    <= OPEN_TABLE[dmrs_beat];
-    term_close   <= CLOSE_TABLE[dmrs_beat];
-    term_revisit <= REVISIT_TABLE[dmrs_beat];
-    term_slot    <= SLOT_WIDTH'(SLOT_TABLE[dmrs_beat]);
-    term_segment <= CLOSED_TABLE[dmrs_beat];
-    term_final   <= beat_final;
+    term_close <= beat_close;
+    term_final <= beat_final;
   end
 
   // lanes 0 to 3 look up one cycle after the trigger, lanes 4 to 7 one cycle later
