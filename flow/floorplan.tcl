@@ -41,9 +41,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# plan of a 192 um by 128 um core, scaled to the size found below
-set utilization 0.52
-set aspect 1.5
+# outline frozen with the RTL
+# The specification derives it from 52% utilization at 1.5:1 on the trial netlist, and
+# it stays fixed from then on, so a later netlist only changes the utilization.
+set core_width 206.55
+set core_height 137.70
+
+# plan of a 192 um by 128 um core, scaled to the frozen outline
 proc plan_x {x} {
   global core_width
   expr {$x * $core_width / 192.0}
@@ -65,8 +69,6 @@ proc macros_of {master} {
   lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
 }
 
-# Core, macros and taps are built twice. The first pass measures the tap area,
-# which then joins the cells and macros in sizing the core.
 proc build_core {} {
   global block dbu halo site_width row_height core_width core_height margin
 
@@ -116,23 +118,6 @@ proc tap_area {} {
   return $area
 }
 
-proc size_core {area} {
-  global core_width core_height aspect row_height site_width
-  set core_height [snap [expr {sqrt($area / $aspect)}] [expr {2 * $row_height}]]
-  set core_width [snap [expr {$core_height * $aspect}] $site_width]
-}
-
-size_core [expr {($cell_area + $macro_area) / $utilization}]
-build_core
-set taps [tap_area]
-foreach inst [$block getInsts] {
-  if {[is_physical $inst]} {
-    odb::dbInst_destroy $inst
-  } elseif {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus UNPLACED
-  }
-}
-size_core [expr {($cell_area + $macro_area + $taps) / $utilization}]
 build_core
 set taps [tap_area]
 set core_area [expr {$core_width * $core_height}]
