@@ -38,12 +38,13 @@ foreach net [$block getNets] {
 # Nets that the repair changes have no parasitics until the next extraction, so a
 # pin swap or a new buffer looks better here than it routes. Setup is repaired by
 # threshold voltage and size only, which keep the extracted nets, with 3 ps to spare.
+# This extraction read hold within 0.6 ps of the sign-off run's, so hold keeps 3 ps.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 3
 
 # Cells that kept their master and place are locked, so only new and resized cells move.
 set locked {}
@@ -78,6 +79,8 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# detailed_route takes no area, and its first passes visit the whole block however
+# few nets lost their wires, so this costs about as much as a full routing pass.
 if {$rerouted} {
   repair_antennas -iterations 5
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

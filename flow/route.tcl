@@ -16,9 +16,11 @@ estimate_parasitics -global_routing
 report_stage route_global
 
 # repair on global-route parasitics
+# Hold at FF read 5.3 ps worse once extracted than on global-route parasitics (8.1 and
+# 2.8 ps in the build of commit 5a29758), so hold is repaired here with 6 ps to spare.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 global_route -start_incremental
 join_fence
 detailed_placement
