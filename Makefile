@@ -105,8 +105,12 @@ check-model:
 check-four-state:
 	sh tests/four_state/run.sh $(BUILD)/four_state
 
+.PHONY: check-clock-gates
+check-clock-gates:
+	sh tests/clock_gates/run.sh $(BUILD)/clock_gates
+
 # the test command: every check runs, and the count of failures decides
-CHECKS := check-model check-function check-four-state early check-floorplan
+CHECKS := check-model check-function check-four-state check-clock-gates early check-floorplan
 check:
 	@passed=0; failed=0; \
 	for target in $(CHECKS); do \
@@ -186,6 +190,8 @@ targets:
 # constraints need both SPEF files, the model the func constraints.
 VIEW_DB ?= $(RUN)/eco.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
+STA ?= sta
+READ_VIEW = VIEW_DIR=$(abspath $(RUN))/views sh scripts/run_view_read.sh
 views: $(VIEW_DB)
 	@mkdir -p $(RUN)/logs
 	VIEW_STEP=netlist $(VIEW) -log $(RUN)/logs/views_netlist.log flow/views.tcl
@@ -195,6 +201,19 @@ views: $(VIEW_DB)
 	VIEW_STEP=constraints VIEW_MODE=shift $(VIEW) -log $(RUN)/logs/views_shift.log flow/views.tcl
 	VIEW_STEP=model VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_model_ss.log flow/views.tcl
 	VIEW_STEP=model VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_model_ff.log flow/views.tcl
+	@test $(RUN)/final.gds -nt $(VIEW_DB) || { echo "$(RUN)/final.gds is missing or older than $(VIEW_DB)"; exit 1; }
+	cp $(RUN)/final.gds $(RUN)/views/$(DESIGN).gds
+	@echo "read-back of every view"
+	$(READ_VIEW) $(RUN)/logs/views_read_gds.log $(KLAYOUT) -zz -rd gds_file=$(RUN)/views/$(DESIGN).gds \
+	  -rd lef_file=$(RUN)/views/$(DESIGN).lef -rd design=$(DESIGN) -r scripts/read_gds.py
+	$(READ_VIEW) $(RUN)/logs/views_read_lef.log $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/read_lef.tcl
+	VIEW_CORNER=SS VIEW_MODE=model VIEW_PORTS=$(RUN)/logs/views_ports_ss.txt \
+	  $(READ_VIEW) $(RUN)/logs/views_read_ss.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
+	VIEW_CORNER=FF VIEW_MODE=func $(READ_VIEW) $(RUN)/logs/views_read_ff.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
+	VIEW_CORNER=SS VIEW_MODE=shift $(READ_VIEW) $(RUN)/logs/views_read_shift.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
+	$(READ_VIEW) $(RUN)/logs/views_compare_ss.log $(PYTHON_EXE) scripts/compare_model.py $(RUN)/views/$(DESIGN)_ss.lib \
+	  $(RUN)/logs/views_ports_ss.txt $(RUN)/views/$(DESIGN)_model.sdc $(RUN)/views/$(DESIGN)_ss_model_check.rpt
+	@cd $(RUN)/views && ls -lL | awk 'NR > 1 {printf "%-28s %12d bytes\n", $$9, $$5}'
 
 # scan shift through every chain of the hand-off netlist
 BREAK_CHAIN ?=

@@ -49,7 +49,37 @@ set block [ord::get_db_block]
 
 switch $step {
   netlist {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    # The abstract also obstructs the implant layers and M8 and M9 over the whole
+    # block, which would cover the supply pins, so only M1 to M7 keep their obstruction.
+    write_abstract_lef -bloat_occupied_layers $views/$design.abstract.lef
+    set routing {M1 M2 M3 M4 M5 M6 M7}
+    set input [open $views/$design.abstract.lef]
+    set output [open $views/$design.lef w]
+    set obstruction 0
+    set keep 1
+    set obstructed {}
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set obstruction 1
+      } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+        set obstruction 0
+        set keep 1
+      } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set keep [expr {$layer in $routing}]
+        if {$keep} {
+          lappend obstructed $layer
+        }
+      }
+      if {$keep} {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+    file delete $views/$design.abstract.lef
+    if {[lsort $obstructed] ne $routing} {
+      error "abstract obstructs [lsort $obstructed], not $routing"
+    }
 
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

@@ -1,0 +1,16 @@
+#!/bin/sh
+# usage: scripts/run_view_read.sh log command [arguments]
+# Fails on a non-zero exit, a time-out, any warning or error line, or a missing verdict.
+
+log=$1
+shift
+status=0
+timeout 1800 "$@" > "$log" 2>&1 || status=$?
+problems=$(grep -Ei '^\[?(warning|error)' "$log" | head -5)
+if [ $status -ne 0 ] || [ -n "$problems" ] || ! grep -qx 'read back passed' "$log"; then
+  echo "view read-back failed, exit $status, see $log"
+  [ -n "$problems" ] && echo "$problems"
+  tail -5 "$log"
+  exit 1
+fi
+grep -Ev '^(read back passed|OpenROAD|Features|This program|Components|\[INFO)' "$log"
