@@ -201,3 +201,40 @@ sign-off run that covers the finding.
      - ``test=resets`` (core resets swept across a decision's record
        handshake), clock-domain
        crossing check in the sign-off run
+
+Mutants without an effect at the ports
+--------------------------------------
+
+The sign-off run draws mutants of the RTL, and each survivor gets a test or
+the reason below. The reason holds at the built setting of 2 segments only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Mutant
+     - Reason no port differs
+     - Covered by
+   * - The write-back count (``queue_count``) of correlator lane 5 stuck
+       at zero
+     - At 2 segments each lane queues one sum, and runs close at DMRS beats
+       15, 30, 36, 42, 57 and 71, at least 6 beats apart. The write grant
+       passes lane pairs 0 to 3 in the four cycles after a push, so lane 5
+       holds its sum for three cycles and is empty before its next push. Its
+       preload lookup comes two cycles after a trigger that lies at least 3
+       beats after the close of the same segment, so it never finds the sum
+       still queued. The count therefore decides no store, no lookup and no
+       write. It also holds the lane's clock gate open during those three
+       cycles, and the stuck count lets the gate close when no beat is in
+       flight. The lane's term registers then keep older values, but they
+       are loaded again in the cycle before any cycle that reads them. The
+       count and those registers differ from the design, and no port does.
+     - No test. The same mutant in lane 6 or 7 is caught, since only
+       those lanes find a queued sum at their lookup.
+   * - A lane's clock-gate enable held high
+     - The gate only passes more clock edges, and every register behind it
+       loads the same values as with the enable, so no port differs.
+     - ``make check-clock-gates``, which watches every clock-gate cell and
+       fails when a gate pulses while the block is idle. It looks inside
+       the design, so it runs beside the sign-off benches, and the mutant
+       stays a survivor in the sign-off figures.

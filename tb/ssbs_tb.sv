@@ -795,12 +795,14 @@ module ssbs_tb;
   int          requests = 0;
   int          transfers = 0;
   realtime     transfer_end = -1.0;
+  realtime     setup_time = -1.0;
 
   // the setup phase begins at the next falling pclk edge, or at once when aligned or right behind the last transfer
   always begin
     wait (requests != transfers);
     if (!request_aligned && $realtime != transfer_end)
       @(negedge pclk);
+    setup_time = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = request_write;
@@ -1482,6 +1484,102 @@ module ssbs_tb;
     if (beats_discarded == 0)
       report_error("no leftover beat was discarded at the start");
     check_window(REASON_DONE, 1'b1, 1'b1);
+
+    configuration_at_start();
+  endtask
+
+  // window without beats, ended by the input timer at the sampled INPUT_TIMEOUT
+  task automatic timeout_window_end(input int timeout, input string what);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (status_busy === 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout + 400)
+        fatal($sformatf("%s: window still busy %0d cycles after START, INPUT_TIMEOUT %0d", what, waited, timeout));
+    end
+    $display("%s: idle input %0d cycles, INPUT_TIMEOUT %0d", what, idle_longest, timeout);
+    check_count++;
+    if (idle_longest < timeout || idle_longest > timeout + 4)
+      report_error($sformatf("%s: window ended after %0d idle input cycles, INPUT_TIMEOUT %0d", what, idle_longest,
+                             timeout));
+    wait_core_idle();
+    read_register(ADDRESS_WINDOW, value);
+    expect_equal($sformatf("%s: WINDOW.REASON", what), value[1:0], REASON_INPUT_TIMEOUT);
+  endtask
+
+  task automatic start_timeout_window(input int timeout, input string what);
+    write_register(ADDRESS_INPUT_TIMEOUT, timeout);
+    clear_window_counts();
+    apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b0, 40);
+    expect_equal($sformatf("%s: START error", what), apb_error, 1'b0);
+    timeout_window_end(timeout, what);
+  endtask
+
+  // configuration writes right ahead of and right behind a START
+  task automatic configuration_at_start();
+    realtime write_end;
+    realtime start_end;
+    flush_request = 1'b1;
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    start_timeout_window(300, "window before the writes around START");
+
+    write_register(ADDRESS_INPUT_TIMEOUT, 32'd60);
+    write_end = transfer_end;
+    clear_window_counts();
+    apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b0, 40);
+    expect_equal("START right behind a configuration write", apb_error, 1'b0);
+    start_end = transfer_end;
+    check_count++;
+    if (setup_time != write_end)
+      report_error("START setup phase not right behind the configuration write");
+    write_expect_error(ADDRESS_INPUT_TIMEOUT, 32'd500);
+    check_count++;
+    if (setup_time != start_end)
+      report_error("configuration write not right behind the START");
+    check_register("INPUT_TIMEOUT after a write behind START", ADDRESS_INPUT_TIMEOUT, 32'd60);
+    timeout_window_end(60, "window started right behind a configuration write");
+  endtask
+
+  // APB resets swept across the core's take of a START, where the window keeps the sampled configuration
+  task automatic apb_reset_at_start();
+    int setup_before;
+    int windows;
+    windows = 0;
+    reset_both();
+    wait_core_idle();
+    flush_request = 1'b1;
+    for (int offset = 0; offset < 3; offset++) begin
+      start_timeout_window(60, "window ahead of the APB reset");
+      write_register(ADDRESS_INPUT_TIMEOUT, 32'd150);
+      clear_window_counts();
+      setup_before = start_setup_edge;
+      fork
+        apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b0, 40);
+        begin
+          wait (start_setup_edge != setup_before);
+          pclk_cycles(offset);
+          presetn = 1'b0;
+          apb_in_reset = 1'b1;
+          pclk_cycles(6);
+          presetn = 1'b1;
+        end
+      join
+      apb_in_reset = 1'b0;
+      if (status_busy === 1'b1) begin
+        $display("APB reset %0d pclk cycles into the START: window running", offset);
+        windows++;
+        timeout_window_end(150, $sformatf("window with an APB reset %0d pclk cycles into its START", offset));
+      end else begin
+        $display("APB reset %0d pclk cycles into the START: no window", offset);
+        wait_core_idle();
+      end
+    end
+    check_count++;
+    if (windows == 0)
+      report_error("no APB reset fell after the core had taken its START");
   endtask
 
   task automatic test_resets();
@@ -1637,6 +1735,8 @@ module ssbs_tb;
         check_register($sformatf("RESULT[%0d] after the APB reset", k), ADDRESS_RESULT + 12'(4 * k),
                        decision_memory[window_field(WINDOW_APB_RESET, FIELD_FIRST_DECISION) + k]);
     end
+
+    apb_reset_at_start();
   endtask
 
   // IRQ_STATUS.DECISION set by a record and cleared by a write of 1, swept around the record's pclk edge

@@ -170,9 +170,10 @@ if prepare clocks_port_register_off_tree port_off_tree cts; then
 fi
 end_case clocks_port_register_off_tree
 
-# four-state check on a source copy
+# four-state check on a source copy, with one register's reset removed
 # status_detected keeps its value while no decision is accepted, so without its reset
-# it stays unknown through the whole observed window.
+# it stays unknown through the whole observed window. irq reloads in the first cycle
+# after the reset, so without its reset it is unknown only while the reset lasts.
 four_state_case() {
   start_case "$1"
   mkdir -p "$folder/source"
@@ -181,22 +182,22 @@ four_state_case() {
     end_case "$1"
     return
   }
-  if [ "$2" = remove_reset ]; then
-    control=$folder/source/rtl/ssbs_search_control.sv
-    sed "/^ *status_detected *<= 1'b0;\$/d" "$root/rtl/ssbs_search_control.sv" > "$control"
-    removed=$(($(wc -l < "$root/rtl/ssbs_search_control.sv") - $(wc -l < "$control")))
+  if [ -n "$2" ]; then
+    edited=$folder/source/rtl/$2
+    sed "/^ *$3 *<= 1'b0;\$/d" "$root/rtl/$2" > "$edited"
+    removed=$(($(wc -l < "$root/rtl/$2") - $(wc -l < "$edited")))
     if [ $removed -ne 1 ]; then
-      miss "$1" "the reset of status_detected was not found in rtl/ssbs_search_control.sv"
+      miss "$1" "the reset of $3 was not found in rtl/$2"
       end_case "$1"
       return
     fi
-    echo "  edit: reset of status_detected removed from rtl/ssbs_search_control.sv"
+    echo "  edit: reset of $3 removed from rtl/$2"
   fi
   status=0
   sh "$root/tests/four_state/run.sh" "$folder/build" "$folder/source" > "$folder/check.log" 2>&1 || status=$?
   summary=$(grep -E '^[0-9]+ cycles checked' "$folder/check.log" | tail -1)
   verdict=$(grep -E '^FOUR STATE (PASS|FAIL)$' "$folder/check.log" | tail -1)
-  if [ "$2" != remove_reset ]; then
+  if [ -z "$2" ]; then
     echo "REFERENCE four_state (source copy): ${verdict:-stopped without a verdict, exit $status}${summary:+, $summary}"
     [ "$verdict" = "FOUR STATE PASS" ] && [ $status -eq 0 ] || touch "$folder/broken"
   elif [ -e "$build/reference_four_state/broken" ]; then
@@ -212,8 +213,60 @@ four_state_case() {
   end_case "$1"
 }
 
-four_state_case reference_four_state keep
-four_state_case four_state_status_reset remove_reset
+four_state_case reference_four_state
+four_state_case four_state_status_reset ssbs_search_control.sv status_detected
+four_state_case four_state_irq_reset ssbs_apb_registers.sv irq
+
+# clock gate check on a source copy
+# The edit is a sed script on one RTL file, and the catch is the bench's own error
+# line for the edited unit, so a build error or a failure elsewhere does not count.
+clock_gates_case() {
+  start_case "$1"
+  mkdir -p "$folder/source"
+  cp -R "$root/rtl" "$root/tb" "$root/design.json" "$folder/source/" || {
+    miss "$1" "the source copy failed"
+    end_case "$1"
+    return
+  }
+  if [ -n "$2" ]; then
+    edited=$folder/source/rtl/$2
+    sed "$3" "$root/rtl/$2" > "$edited"
+    if cmp -s "$root/rtl/$2" "$edited" || ! grep -q "$4" "$edited"; then
+      miss "$1" "the edit of rtl/$2 did not apply"
+      end_case "$1"
+      return
+    fi
+    echo "  edit: rtl/$2 now has '$(grep "$4" "$edited" | head -1 | sed 's/^ *//')'"
+  fi
+  status=0
+  sh "$root/tests/clock_gates/run.sh" "$folder/build" "$folder/source" > "$folder/check.log" 2>&1 || status=$?
+  summary=$(grep -E '^checks [0-9]+, errors [0-9]+$' "$folder/check.log" | tail -1)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$folder/check.log" | tail -1)
+  if [ -z "$2" ]; then
+    echo "REFERENCE clock_gates (source copy): ${verdict:-stopped without a verdict, exit $status}${summary:+, $summary}"
+    [ "$verdict" = "BENCH PASS" ] && [ $status -eq 0 ] || touch "$folder/broken"
+  elif [ -e "$build/reference_clock_gates/broken" ]; then
+    miss "$1" "the clock gate check does not pass on the unedited copy"
+  elif [ -z "$verdict" ]; then
+    miss "$1" "the check stopped without a verdict, exit $status"
+  elif [ "$verdict" != "BENCH FAIL" ] || [ $status -eq 0 ]; then
+    miss "$1" "$verdict, $summary"
+  elif ! grep -Eq "^ERROR at .*: $5" "$folder/check.log"; then
+    miss "$1" "no error for the edited unit: $(grep -E '^ERROR' "$folder/check.log" | head -1)"
+  else
+    catch "$1" "$summary, $verdict"
+    grep -E '^ERROR' "$folder/check.log" | sed 's/^/  /'
+  fi
+  end_case "$1"
+}
+
+clock_gates_case reference_clock_gates
+clock_gates_case clock_gates_lane_enable ssbs_correlator_lane.sv \
+  "/^ *assign clock_enable *=/,/;/{/;/!d;s/.*/  assign clock_enable = 1'b1;/;}" \
+  "^ *assign clock_enable = 1'b1;\$" "clock gate u_correlator\.u_lane\[[0-9]\]\.u_clock_gate pulsed"
+clock_gates_case clock_gates_combiner_ungated ssbs_combiner.sv \
+  "/^ *ssbs_clock_gate u_clock_gate (/,/^ *);/{/^ *);/!d;s/.*/  assign gated_clk = clk;/;}" \
+  "^ *assign gated_clk = clk;\$" "no clock gate in u_combiner\$"
 
 # scan shift with one chain cut
 # Only the cut chain may miss, so a run that fails for another reason is no catch.
@@ -232,6 +285,32 @@ else
   catch scan_shift_chain_cut "$(awk 'NF == 6 && $1 == 5 && $2 ~ /^[0-9]+$/' "$folder/check.log" | tr -s ' ')"
 fi
 end_case scan_shift_chain_cut
+
+# hand-off abstract cut short
+# The unedited abstract must pass the same read-back, so the catch is the cut alone.
+read_lef_view() {
+  VIEW_DIR=$1 sh "$root/scripts/run_view_read.sh" "$folder/check.log" \
+    "$openroad" -threads "$threads" -no_init -exit "$root/scripts/read_lef.tcl" > "$folder/verdict.log" 2>&1
+}
+
+start_case views_lef_truncated
+if [ ! -s "$input/views/ssbs.lef" ] || [ ! -s "$input/views/ssbs.v" ]; then
+  miss views_lef_truncated "no ssbs.lef or ssbs.v in $input/views"
+elif ! read_lef_view "$input/views"; then
+  miss views_lef_truncated "the unedited ssbs.lef fails too, see $folder/check.log"
+else
+  mkdir -p "$folder/views"
+  lines=$(wc -l < "$input/views/ssbs.lef")
+  head -n $((lines / 2)) "$input/views/ssbs.lef" > "$folder/views/ssbs.lef"
+  ln -s "$input/views/ssbs.v" "$folder/views/ssbs.v"
+  echo "  edit: ssbs.lef cut to its first $((lines / 2)) of $lines lines"
+  if read_lef_view "$folder/views"; then
+    miss views_lef_truncated "the read-back passed"
+  else
+    catch views_lef_truncated "$(grep -Ei '^\[?error' "$folder/check.log" | head -1)"
+  fi
+fi
+end_case views_lef_truncated
 
 printf '\n%-30s %5s%s\n' case seconds "$times"
 if [ $missed -ne 0 ]; then

@@ -69,38 +69,79 @@ module four_state_tb;
     .scan_out          (scan_out)
   );
 
-  wire [10:0] control = {s_axis_re_tready, m_axis_llr_tvalid, m_axis_llr_tlast, crc_ready, apb_pready,
-                         apb_pslverr, status_busy, status_decision, status_detected, status_hypothesis[1:0]};
-  wire        control_top = status_hypothesis[2] ^ irq;
+  wire [9:0] core_control = {s_axis_re_tready, m_axis_llr_tvalid, m_axis_llr_tlast, crc_ready, status_busy,
+                             status_decision, status_detected, status_hypothesis};
+  wire [2:0] apb_control  = {apb_pready, apb_pslverr, irq};
 
+  // Each domain is checked from the third edge after its reset pin falls, where every flop
+  // takes its reset value, so a register without reset that reloads in its first cycle (irq)
+  // is seen before it reloads. The checks go on through the release.
+  integer clk_edges = 0;
+  integer pclk_edges = 0;
   integer unknown = 0;
   integer checked = 0;
-  reg     checking = 1'b0;
+  integer checked_in_reset = 0;
+  reg     checking = 1'b1;
+  reg     core_in_reset = 1'b1;
+  reg     apb_in_reset = 1'b1;
+
+  always @(posedge clk)
+    clk_edges = clk_edges + 1;
+
+  always @(posedge pclk)
+    pclk_edges = pclk_edges + 1;
+
+  task report_unknown(input in_reset);
+    begin
+      unknown = unknown + 1;
+      if (unknown <= 10)
+        $display("unknown control output at %0.3f ns, %0s: tready %b llr_tvalid %b llr_tlast %b crc_ready %b pready %b pslverr %b status %b%b%b%b irq %b",
+                 $realtime, in_reset ? "in reset" : "after reset", s_axis_re_tready, m_axis_llr_tvalid,
+                 m_axis_llr_tlast, crc_ready, apb_pready, apb_pslverr, status_busy, status_decision,
+                 status_detected, status_hypothesis, irq);
+    end
+  endtask
 
   always @(negedge clk)
-    if (checking) begin
+    if (checking && clk_edges >= 3) begin
       checked = checked + 1;
-      if (^{control, control_top} === 1'bx) begin
-        unknown = unknown + 1;
-        if (unknown <= 10)
-          $display("unknown control output at %0t ps: tready %b llr_tvalid %b llr_tlast %b crc_ready %b pready %b pslverr %b status %b%b%b%b irq %b",
-                   $time, s_axis_re_tready, m_axis_llr_tvalid, m_axis_llr_tlast, crc_ready, apb_pready,
-                   apb_pslverr, status_busy, status_decision, status_detected, status_hypothesis, irq);
-      end
+      if (core_in_reset)
+        checked_in_reset = checked_in_reset + 1;
+      if (^core_control === 1'bx)
+        report_unknown(core_in_reset);
     end
 
+  always @(negedge pclk)
+    if (checking && pclk_edges >= 3) begin
+      checked = checked + 1;
+      if (apb_in_reset)
+        checked_in_reset = checked_in_reset + 1;
+      if (^apb_control === 1'bx)
+        report_unknown(apb_in_reset);
+    end
+
+  // both pins low from the start, and each synchronized reset still asserted for two edges after its release
   initial begin
     repeat (8) @(posedge pclk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
-    repeat (4) @(posedge pclk);
-    checking = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        core_in_reset = 1'b0;
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        apb_in_reset = 1'b0;
+      end
+    join
     repeat (200) @(posedge clk);
     checking = 1'b0;
-    $display("%0d cycles checked, %0d with an unknown control output", checked, unknown);
-    if (unknown == 0 && checked > 0)
+    $display("%0d cycles checked, %0d of them in reset, %0d with an unknown control output", checked,
+             checked_in_reset, unknown);
+    if (unknown == 0 && checked_in_reset > 0 && checked > checked_in_reset)
       $display("FOUR STATE PASS");
     else
       $display("FOUR STATE FAIL");

@@ -82,12 +82,12 @@ awk -v chains=$chains -v lengths="$build/chain_lengths.hex" -v members="$build/c
 ' "$scandef" || fail "scan DEF not readable as $chains chains: $scandef"
 
 # cell models
-# the kit ships typical RVT models only, so the L and SL cells are renamed copies
-# (fill and tap cells from the flow's empty.v), and own models replace its flops,
-# latches and clock gate
+# The kit ships typical RVT models only, so the L and SL cells are renamed copies, with
+# fill and tap cells from the flow's empty.v. Icarus prints a "sorry" for the
+# edge-sensitive ifnone paths of DFFASRHQNx1, which the netlist does not use.
 models=""
 for vt in L SL; do
-  for group in AO INVBUF OA SIMPLE; do
+  for group in AO INVBUF OA SIMPLE SEQ; do
     kit_file=$(ls "$kit"/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -n 1)
     [ -n "$kit_file" ] || fail "no kit model file for $group in $kit"
     sed "s/_ASAP7_75t_R\([ (;]\)/_ASAP7_75t_$vt\1/g" "$kit_file" > "$build/${group}_$vt.v"
@@ -97,10 +97,6 @@ for vt in L SL; do
   sed "s/_ASAP7_75t_R\([ (;]\)/_ASAP7_75t_$vt\1/g" "$kit/empty.v" > "$build/physical_$vt.v"
   models="$models $build/physical_$vt.v"
 done
-sed "s/_ASAP7_75t_L\([ (;]\)/_ASAP7_75t_SL\1/g" "$here/sequential_cells.v" > "$build/sequential_cells_SL.v"
-sed "s/_ASAP7_75t_L\([ (;]\)/_ASAP7_75t_SL\1/g" "$root/tests/four_state/ICGx1_ASAP7_75t_L.v" > "$build/ICGx1_ASAP7_75t_SL.v"
-models="$models $here/sequential_cells.v $build/sequential_cells_SL.v"
-models="$models $root/tests/four_state/ICGx1_ASAP7_75t_L.v $build/ICGx1_ASAP7_75t_SL.v"
 models="$models $root/tb/models/fakeram_256x128.v $root/tb/models/fakeram_256x64.v"
 
 # every cell of the netlist needs a model
