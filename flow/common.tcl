@@ -122,11 +122,14 @@ proc report_stage {stage} {
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
+  set fill_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fill_area [expr {$fill_area + $area}]
     } elseif {[is_physical $inst]} {
       set tap_area [expr {$tap_area + $area}]
     } else {
@@ -144,6 +147,8 @@ proc report_stage {stage} {
   puts $out [format "cell area um2         %.1f" $cell_area]
   puts $out [format "tap area um2          %.1f" $tap_area]
   puts $out [format "macro area um2        %.1f" $macro_area]
+  puts $out [format "fill area um2         %.1f" $fill_area]
+  # fill is left out of the utilization
   puts $out [format "utilization pct       %.2f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
   puts $out "cells                 $cells"
   puts $out [format "slvt pct              %.1f" [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
@@ -153,4 +158,54 @@ proc report_stage {stage} {
   puts $out [format "hold tns ps fast      %.1f" [sta::total_negative_slack -min -corner fast]]
   close $out
   puts [exec cat $reports/$stage.rpt]
+}
+
+# branch class of every clock sink, by a walk from each clock port through the tree:
+# {pin_name {port class}}, with class ungated, gated (behind a clock gate) or sram
+proc clock_sink_classes {ports} {
+  set block [ord::get_db_block]
+  set classes {}
+  foreach port $ports {
+    set pending [list [list [[$block findBTerm $port] getNet] ungated]]
+    while {[llength $pending]} {
+      set pending [lassign $pending item]
+      lassign $item net class
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[[$inst getMaster] isBlock]} {
+          dict set classes [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] [list $port sram]
+          continue
+        } elseif {[string match ICG* $master]} {
+          set output [$inst findITerm GCLK]
+          set class gated
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+          set output [$inst getFirstOutput]
+        } else {
+          dict set classes [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] [list $port $class]
+          continue
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $class]
+        }
+      }
+    }
+  }
+  return $classes
+}
+
+# rise arrival of a clock pin at one corner, in ps
+# The slack query brings the arrivals up to date first.
+proc clock_pin_arrival {name corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  return ""
 }

@@ -8,7 +8,16 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints ssbs_$mode.sdc]
 flow_settings
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# extracted parasitics where the stage wrote them, the placer's estimate before routing
+if {[file exists $run/$stage.spef]} {
+  read_spef -corner slow $run/$stage.spef
+  read_spef -corner fast $run/$stage.spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # {clock {pin {corner seconds}}} at every register clock pin, SRAMs left out
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -17,6 +26,19 @@ foreach clock {clk pclk} {
   if {![dict exists $latencies $clock]} {
     puts "no propagated arrival for $clock"
     set failed 1
+  }
+}
+
+# branch classes, and registers that the clock port drives with no tree between
+set classes [clock_sink_classes {clk pclk}]
+set block [ord::get_db_block]
+foreach port {clk pclk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+      puts "no clock tree: $port drives [[$iterm getInst] getName] directly"
+      set failed 1
+    }
   }
 }
 
@@ -48,9 +70,10 @@ foreach port [get_ports *] {
 }
 
 set out [open $reports/${stage}_clocks_$mode.rpt w]
-puts $out "stage $stage, mode $mode, placement parasitics, ps"
+puts $out "stage $stage, mode $mode, $parasitics, ps"
 puts $out [format "%-6s %-5s %9s %9s %9s %7s %11s %11s %7s" clock corner registers insertion minimum maximum port_regs worst_port limit]
 set worst_lines {}
+set class_lines {}
 foreach clock {clk pclk} {
   if {![dict exists $latencies $clock]} continue
   set period [get_property [get_clocks $clock] period]
@@ -62,8 +85,21 @@ foreach clock {clk pclk} {
   }
   foreach corner {slow fast} {
     set times {}
-    dict for {pin corners} $pins {
-      lappend times [expr {[dict get $corners $corner] * 1e12}]
+    set by_class {}
+    dict for {name corners} $by_name {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      lappend times $time
+      set class [expr {[dict exists $classes $name] ? [lindex [dict get $classes $name] 1] : "unclassified"}]
+      dict lappend by_class $class $time
+      if {[dict exists $port_registers $name]} {
+        dict lappend by_class port $time
+      }
+    }
+    dict for {name found} $classes {
+      lassign $found port class
+      if {$class eq "sram" && $port eq $clock} {
+        dict lappend by_class sram [clock_pin_arrival $name $corner]
+      }
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set worst 0.0
@@ -85,10 +121,21 @@ foreach clock {clk pclk} {
     puts $out [format "%-6s %-5s %9d %9.1f %9.1f %7.1f %11d %11.1f %7.1f" $clock $corner [llength $times] $mean \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $count $worst $limit]
     lappend worst_lines "$clock $corner worst port register $worst_pin"
+    foreach class {ungated gated port sram unclassified} {
+      if {![dict exists $by_class $class]} continue
+      set values [dict get $by_class $class]
+      lappend class_lines [format "%-6s %-5s %-12s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner $class [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
   }
 }
 puts $out ""
 puts $out [join $worst_lines \n]
+puts $out ""
+puts $out "insertion delay by branch class, ps"
+puts $out [format "%-6s %-5s %-12s %6s %9s %9s %9s %9s" clock corner class sinks mean minimum maximum spread]
+puts $out [join $class_lines \n]
 puts $out [expr {$failed ? "FAIL" : "pass"}]
 close $out
 puts [exec cat $reports/${stage}_clocks_$mode.rpt]
