@@ -315,12 +315,45 @@ Clocks
 Setup uncertainty is 25 ps on ``clk`` and 100 ps on ``pclk``, and hold
 uncertainty is 8 ps on both. Timing uses 5% OCV on cells and nets.
 
-The ``clk`` tree is built from its pin on the north edge. The SRAM clock
-pins are left out while the tree is balanced and are joined to the register
-tree afterwards. Clock wires are estimated on M5, and the tree uses buffers
-of one threshold voltage. The port registers of an interface must receive
-the clock within 40.7 ps of their mean arrival, which is the larger of 5% of
-the period and 30 ps.
+The ``clk`` tree is built from its pin on the north edge. Clock wires are
+estimated on M5, and the tree uses buffers of one threshold voltage. The port
+registers of an interface must receive the clock within 40.7 ps of their mean
+arrival, which is the larger of 5% of the period and 30 ps.
+
+Every unit has its own clock gate, and the tree builder balances the
+subtrees behind the 23 gates against each other and against the tree of the
+ungated registers by delay buffers ahead of each. It does so before a
+subtree's own depth is known, and in the build of commit 5a29758 the mean
+arrivals of the subtrees spread from 290 to 368 ps at SS, while the
+registers of one subtree lay within 35 ps of each other. That spread made
+up most of the 96.6 ps of skew. Two subtrees came out late for a reason of
+their own: the tree buffers of the accumulator file lie inside its fence,
+and the legalizer pushed them to the fence edge because they belonged to no
+group, which added about 50 ps. The flow therefore puts every tree buffer
+inside the fence into the fence's group, and then moves each subtree to the
+register-weighted mean arrival, either by taking the clock gate's input to a
+net higher up the tree or by up to a few buffers of about 25 ps at that
+input, until every subtree lies within 12.5 ps of the mean.
+
+The tree of the ungated registers reaches the port registers on three edges
+and came out with a spread of 108 ps of its own, its west branch through a
+long-wire buffer to the RE input flops being the latest. It is therefore
+split two buffer levels below its root, and each of its four parts is
+balanced like a clock gate's subtree. A leaf buffer that drives registers
+only and then lies more than 12.5 ps ahead of the mean gets delay at its
+input. The first stage of the core reset synchronizer hangs on a branch net
+of its own and stays about 90 ps ahead, which is harmless for a flop whose
+data input is asynchronous.
+
+The SRAM clock pins are left out while the tree is built, because the
+builder would give them a tree of their own clocked well ahead of the
+registers. Each SRAM then gets a buffer of its own on an ungated tree net,
+chosen so that its clock arrives about 80 ps ahead of the register mean at
+SS. With its pins on the register tree's leaves the SRAM clock came late,
+and every address, data and enable pin needed about five hold buffers to
+cover the 55 ps of hold after derate and the hold uncertainty. The lead
+comes out of the SRAM input setup slack, which was at least 286 ps at SS,
+and the read path from the SRAM outputs gains as much.
 
 Crossings
 ~~~~~~~~~
@@ -433,15 +466,20 @@ Floorplan
 Outline
 ~~~~~~~
 
-The floorplan sizes the core from the synthesized netlist. At 2 segments the
-standard cells cover 9,010 µm² once every flop is a scan flop, the taps
-116 µm² and the six macros 5,618 µm², 14,744 µm² in all. At 52% utilization
-the core needs 28,354 µm², which at a width to height of 1.5:1 is 206.2 x
-137.5 µm. Snapped to the site grid of 0.054 x 0.270 µm the core is 206.55 x
-137.70 µm (28,442 µm², 51.8%). The die adds a margin of 2.16 µm (eight rows)
-on every side for the pins, 210.87 x 142.02 µm. The plan estimated 7,000 µm²
-of cells and a core of about 192 x 128 µm, and the larger count of the built
-RTL moves the outline by the same ratio. The outline is fixed at RTL freeze.
+The outline was derived once, at RTL freeze, from the synthesized netlist.
+At 2 segments the standard cells covered 9,010 µm² once every flop is a scan
+flop, the taps 116 µm² and the six macros 5,618 µm², 14,744 µm² in all. At
+52% utilization the core needed 28,354 µm², which at a width to height of
+1.5:1 is 206.2 x 137.5 µm. Snapped to the site grid of 0.054 x 0.270 µm the
+core is 206.55 x 137.70 µm (28,442 µm², 51.8%). The die adds a margin of
+2.16 µm (eight rows) on every side for the pins, 210.87 x 142.02 µm
+(29,948 µm²). The plan estimated 7,000 µm² of cells and a core of about
+192 x 128 µm, and the larger count of the built RTL moved the outline by the
+same ratio.
+
+From freeze on these figures are fixed. The floorplan takes the core and die
+as given, so a later netlist changes only the utilization, which the
+floorplan report gives against the fixed outline.
 
 Data enter in the west and leave in the east, in two bands. The south band
 holds the LLR path from the RE buffer through the equalizer to the LLR banks.
@@ -729,6 +767,65 @@ fixed at freeze.
 The first synthesis at 4 segments gave 87,341 cells (10,482 µm² of cells
 beside 5,618 µm² of macros), and a trial at 2 segments gave 69,426 cells
 (about 8,400 µm² of cells). SEGMENTS is therefore 2.
+
+The requirements estimate about 50,000 placed cells. No setting reaches it,
+because the lanes and the equalizer do not scale with SEGMENTS. The
+synthesis of the frozen RTL at 2 segments gives 68,224 cells, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Scales with SEGMENTS
+   * - Eight correlator lanes
+     - 22,072
+     - no
+   * - Equalizer
+     - 8,690
+     - no
+   * - Accumulator file
+     - 7,802
+     - yes
+   * - Metric
+     - 7,408
+     - partly
+   * - DMRS generator
+     - 4,784
+     - no
+   * - Combiner
+     - 4,630
+     - no
+   * - APB registers
+     - 4,429
+     - no
+   * - LLR output
+     - 3,586
+     - no
+   * - Ingest
+     - 1,930
+     - no
+   * - Search control
+     - 1,809
+     - no
+   * - RE buffer
+     - 585
+     - no
+   * - Correlator glue, schedule, synchronizers, clock gates
+     - 499
+     - no
+
+The lanes alone hold a third of the cells, and the equalizer, DMRS
+generator and combiner together another quarter, so even a file and metric
+of no size would leave about 53,000 cells. The flow then adds cells by
+design. Placement repair takes out about 1,560 of the synthesis buffers and
+adds 257 port buffers (66,667 cells after detailed placement), the clock
+tree adds about 1,760 buffers, and hold repair about 1,800 buffers once the
+SRAM clocks lead the registers. Routing repair and the ECO add about 100.
+The corrected estimate of placed cells at 2 segments is therefore 70,000,
+and the project's own placed-cell target holds the placed count to it within
++10%. The figures come from the detail and clock-tree stages of the build
+that preceded the release run.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set estimate 50000
+# the specification's corrected estimate at 2 segments (Sizing)
+set estimate 70000
 set over [expr {100.0 * ($cells - $estimate) / $estimate}]
 check placed_cells [expr {$cells > 0 && $over <= 10.0}] \
   [format "%d cells, %+.1f%% against the estimate of %d, at most +10%%" $cells $over $estimate]
