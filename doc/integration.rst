@@ -1,13 +1,363 @@
 Llanfyllin-SSBS integration notes
 =================================
 
-Llanfyllin-SSBS (``ssbs``) is one flat hard macro in ASAP7. It sits between
-the FFT, which feeds it on the west edge, and the polar decoder, which takes
-its LLR streams and returns CRC verdicts on the east edge. APB, status,
-interrupt, clocks and resets enter on the north edge, and the scan ports on
-the south edge. Its function, ports and registers are specified in
+Llanfyllin-SSBS (``ssbs``) is one flat hard macro in ASAP7 with a single
+supply (``VDD``, ``VSS``). The FFT feeds it on the west edge, and the polar
+decoder takes its LLR streams and returns CRC verdicts on the east edge. APB,
+status, interrupt, clocks and resets enter on the north edge, and the scan
+ports on the south edge. Its function, ports and registers are specified in
 "Llanfyllin-SSBS specification" and "Llanfyllin-SSBS interface". These notes
-give what the chip must provide around it.
+give what the chip must provide around the block and what the hand-off views
+contain.
+
+Limits quoted here are the specification's. Measured figures come from the
+sign-off build of commit 5a29758, which is named with each of them.
+
+Outline
+-------
+
+The outline is fixed at RTL freeze ("Llanfyllin-SSBS specification", section
+"Outline"). In the sign-off build of commit 5a29758 it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (µm)
+     - Upper right (µm)
+     - Size (µm)
+     - Area (µm²)
+   * - Die
+     - 0, 0
+     - 210.87, 142.02
+     - 210.87 x 142.02
+     - 29,947.8
+   * - Core
+     - 2.16, 2.16
+     - 208.71, 139.86
+     - 206.55 x 137.70
+     - 28,441.9
+
+All coordinates in these notes are in µm from the lower-left corner of the
+die. The block routes its signals on M1 to M7, which the LEF obstructs over
+the whole die. On M8 and M9 the LEF holds only the supply pins, so chip
+routes on those layers must keep clear of the straps. The LEF of the
+sign-off build of commit 5a29758 obstructs M8, M9 and the implant layers as
+well.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.024 µm wide and 0.192 µm deep. Pins on
+the west and east edges are on M4, and pins on the north and south edges on
+M5. Each bus is placed in bit order, bit 0 at the lowest coordinate.
+Positions below are pin centres, along y on the west and east edges and along
+x on the north and south edges, as read from the final database of the
+sign-off build of commit 5a29758. The LEF holds the same shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (µm)
+     - Pitch (µm)
+   * - West (x = 0)
+     - M4
+     - 57
+     - y 95.052 to 139.452
+     - 0.768 to 0.816
+   * - East (x = 210.87)
+     - M4
+     - 93
+     - y 51.996 to 120.108
+     - 0.720 to 0.768
+   * - North (y = 142.02)
+     - M5
+     - 99
+     - x 100.572 to 206.220
+     - 0.624 to 0.672 among the APB pins
+   * - South (y = 0)
+     - M5
+     - 25
+     - x 53.484 to 96.156
+     - 1.776 to 1.824
+
+West edge, RE input from the FFT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Clock
+     - y (µm)
+   * - ``s_axis_re_tdata[47:0]``
+     - in
+     - ``clk``
+     - 95.052 to 132.348
+   * - ``s_axis_re_tlast``
+     - in
+     - ``clk``
+     - 133.116
+   * - ``s_axis_re_tready``
+     - out
+     - ``clk``
+     - 133.932
+   * - ``s_axis_re_tuser[5:0]``
+     - in
+     - ``clk``
+     - 134.700 to 138.684
+   * - ``s_axis_re_tvalid``
+     - in
+     - ``clk``
+     - 139.452
+
+East edge, decoder interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Clock
+     - y (µm)
+   * - ``m_axis_llr_tdata[63:0]``
+     - out
+     - ``clk``
+     - 51.996 to 98.652
+   * - ``m_axis_llr_tlast``
+     - out
+     - ``clk``
+     - 99.420
+   * - ``m_axis_llr_tready``
+     - in
+     - ``clk``
+     - 100.140
+   * - ``m_axis_llr_tuser[7:0]``
+     - out
+     - ``clk``
+     - 100.860 to 106.044
+   * - ``m_axis_llr_tvalid``
+     - out
+     - ``clk``
+     - 106.812
+   * - ``crc_data[15:0]``
+     - in
+     - ``clk``
+     - 107.532 to 118.668
+   * - ``crc_ready``
+     - out
+     - ``clk``
+     - 119.388
+   * - ``crc_valid``
+     - in
+     - ``clk``
+     - 120.108
+
+North edge, clocks, resets, status, interrupt and APB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Clock
+     - x (µm)
+   * - ``clk``
+     - in
+     -
+     - 100.572
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - 103.836
+   * - ``status_busy``
+     - out
+     - ``clk``
+     - 112.428
+   * - ``status_decision``
+     - out
+     - ``clk``
+     - 117.804
+   * - ``status_detected``
+     - out
+     - ``clk``
+     - 123.180
+   * - ``status_hypothesis[2:0]``
+     - out
+     - ``clk``
+     - 128.556 to 139.308
+   * - ``irq``
+     - out
+     - ``pclk``
+     - 146.652
+   * - ``pclk``
+     - in
+     -
+     - 147.324
+   * - ``presetn``
+     - in
+     - asynchronous
+     - 147.948
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - 148.620 to 155.916
+   * - ``apb_penable``
+     - in
+     - ``pclk``
+     - 156.588
+   * - ``apb_pprot[2:0]``
+     - in
+     - ``pclk``
+     - 157.260 to 158.556
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - 159.228 to 179.724
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - 180.396
+   * - ``apb_psel``
+     - in
+     - ``pclk``
+     - 181.068
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - 181.740
+   * - ``apb_pstrb[3:0]``
+     - in
+     - ``pclk``
+     - 182.412 to 184.380
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - 185.052 to 205.548
+   * - ``apb_pwrite``
+     - in
+     - ``pclk``
+     - 206.220
+
+South edge, scan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Clock
+     - x (µm)
+   * - ``scan_en``
+     - in
+     - tester
+     - 53.484
+   * - ``scan_in[11:0]``
+     - in
+     - tester
+     - 55.260 to 74.844
+   * - ``scan_out[11:0]``
+     - out
+     - tester
+     - 76.620 to 96.156
+
+In the sign-off build of commit 5a29758 each signal port has a buffer
+between its pin and the block's logic.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins made of the block's top straps, on M8 and M9.
+Every strap is 1.6 µm wide, the ``VSS`` and ``VDD`` straps of a pair are
+1.0 µm apart, and the pairs repeat at a pitch of 27.0 µm. In the sign-off
+build of commit 5a29758 the straps lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Centres (µm)
+     - Length (µm)
+   * - ``VSS``
+     - M8
+     - horizontal
+     - 5
+     - y = 8.16 + 27k, k = 0 to 4 (8.16 to 116.16)
+     - x 2.16 to 208.71
+   * - ``VDD``
+     - M8
+     - horizontal
+     - 5
+     - y = 10.76 + 27k, k = 0 to 4 (10.76 to 118.76)
+     - x 2.16 to 208.71
+   * - ``VSS``
+     - M9
+     - vertical
+     - 8
+     - x = 8.16 + 27k, k = 0 to 7 (8.16 to 197.16)
+     - y 2.151 to 139.869
+   * - ``VDD``
+     - M9
+     - vertical
+     - 8
+     - x = 10.76 + 27k, k = 0 to 7 (10.76 to 199.76)
+     - y 2.151 to 139.869
+
+The straps stop inside the core, so the top 20.3 µm of the core has no M8
+strap and the east 8.15 µm no M9 strap. Below them the block has its own
+grid, with M1 and M2 rails, straps of 0.120 µm on M5 and 0.288 µm on M6 at
+10.8 µm, and straps of 0.544 µm on M7 at 21.6 µm. The SRAM macros take their
+supply on M4 through separate straps on M5.
+
+The block expects its supply on the eight M9 straps of each net, over their
+whole length. The sign-off IR analysis held those straps, and only those, at
+the supply voltage and did not count on the M8 pins. The chip grid must
+therefore join all M9 straps of both nets, for example with chip straps at the
+same x positions and pitch. The M8 pins may be joined as well.
+
+IR drop
+-------
+
+Static IR drop may reach 3% of the supply on each rail, measured from the
+block's M8 and M9 pins ("Llanfyllin-SSBS specification", section "Power
+grid"). The block is flat, and its grid was signed off against the whole 3%
+per rail. The drop of the chip grid, from the chip's supply to the
+block's M9 straps, therefore comes on top of the block's 3% and must be
+budgeted at the chip level. A chip that holds the whole path from its supply
+to the cell rails to one limit can give the chip grid only that limit less
+3%. A larger chip share needs the block's grid to be analysed again against
+a smaller one.
+
+The sign-off build of commit 5a29758 measured, at 0.70 V with ideal supplies
+on the M9 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place (µm)
+     - Limit
+   * - ``VDD``
+     - 2.33% (16.3 mV)
+     - 52.76, 31.05
+     - 3%
+   * - ``VSS``
+     - 2.25% (15.8 mV)
+     - 160.46, 21.60
+     - 3%
+
+The analysis used the power of the workload test at TT, 53.1 mW, of which
+38.7 mW is the six SRAM macros. That includes the assumed 2.5 mW for each
+``fakeram_256x64`` and 4 mW for each ``fakeram_256x128`` on top of the power
+in the macros' Liberty view. Both the power and the drop are estimates. Only
+static drop was analysed.
 
 Clocks
 ------
@@ -16,209 +366,448 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Units
    * - ``clk``
-     - 1.2288 GHz
-     - the baseband clock at ten times the 122.88 Msps sample rate, the
-       same clock as the FFT output and the decoder interface
+     - 813.8 ps (1.2288 GHz)
+     - 25 ps
+     - 8 ps
+     - every unit but the APB registers
    * - ``pclk``
-     - 250 MHz at most
-     - the APB clock of the control subsystem, with any phase and frequency
-       relation to ``clk``
+     - 4.0 ns (250 MHz)
+     - 100 ps
+     - 8 ps
+     - APB registers
+
+The two clocks are asynchronous. The crossings between them go through
+two-flop synchronizers, with data held static under a four-phase handshake
+("Llanfyllin-SSBS specification", section "Crossings"). Paths between the
+two clocks are bounded to one core period and have no hold check in the
+functional mode, so the chip may take the clocks from unrelated sources.
 
 The RE input, the decoder interface and the status outputs belong to
-``clk`` and have no crossing inside the block, so the FFT and the decoder
-must run on ``clk``. Only ``irq`` and the APB ports belong to ``pclk``. A
-consumer of the status outputs in another clock must synchronize them, and
-note that ``status_decision`` is a single ``clk`` cycle wide.
+``clk``, with no crossing inside the block, so the FFT and the decoder must
+run on ``clk``. A consumer of the status outputs in another clock must
+synchronize them, and note that ``status_decision`` is one ``clk`` cycle
+wide. A START and each result record need both clocks to complete, so
+neither clock should be stopped while a window runs (``STATUS.BUSY`` set) or
+an APB access is in progress.
+
+Each clock has a tree of its own, built from its pin on the north edge. The
+sign-off build of commit 5a29758 measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``pclk``
+   * - Mean clock arrival at the registers, SS / TT / FF
+     - 288.0 / 213.5 / 171.2 ps
+     - 208.3 / 153.7 / 123.3 ps
+   * - Clock tree path in the SS Liberty model, min / max
+     - 222.9 / 357.7 ps
+     - 176.2 / 233.7 ps
+   * - Clock tree path in the FF Liberty model, min / max
+     - 135.2 / 222.6 ps
+     - 107.3 / 131.1 ps
+   * - Pin capacitance, SS / FF model
+     - 8.96 / 9.43 fF
+     - 8.43 / 8.89 fF
+
+In the same build the clock skew was 96.6 ps, and the worst clock-pin slew
+39.0 ps at TT. The port registers of ``clk`` lie within 35.4 ps of the mean
+arrival at SS, against the specification's 40.7 ps.
 
 In the shift mode both ``clk`` and ``pclk`` are driven from the tester's
-scan clock at 100 MHz, from the same source.
-
-Either clock may be stopped only while no window runs (``STATUS.BUSY``
-clear) and no APB access is in progress, because a START and every result
-record need both clocks to complete.
+clock (see "Scan"). They must come from the same source with aligned
+edges at the two pins, because the shift mode times the paths between the
+two domains for hold as if they were one clock ("Llanfyllin-SSBS
+specification", section "Scan").
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the APB registers. Both are active
-low and may be asserted asynchronously. ``rst_n`` must be held low for at
-least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, each
-with its clock running. The longer core reset lets the APB side see it
-through its synchronizer, so a START cannot complete across a core reset. Both clocks should run
-while either reset is low, because each domain learns of the other's reset
-through a synchronizer in its own clock.
+low and asserted asynchronously. Each passes a two-flop reset synchronizer
+in its clock, and all flops take the synchronized reset synchronously,
+so the clock of a domain must run while its reset is low. Because each
+domain learns of the other's reset through a synchronizer in its clock,
+both clocks should run while either reset is low. Only the wire from each
+reset pin to its first synchronizer stage is timed (see "Port timing"), so
+the chip needs no timing relation between a reset and either clock.
 
-The two resets need no order. At power-up both are asserted together and
-may be released in either order. The core leaves reset two ``clk`` edges
-after ``rst_n`` rises. After either reset, ``STATUS`` reads BUSY and
-CORE_RESET until the core's state has crossed to ``pclk``, so software waits
-for both to clear before the first START.
+The sequence at power-up is:
 
-Each reset may also be used alone. A core reset ends a window at once and
-cuts a stream, and an APB reset leaves a running window to finish. The
-outcome of each is given in "Llanfyllin-SSBS interface", section "Resets".
+1. Start both clocks and assert ``rst_n`` and ``presetn``, in any order.
+2. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for at
+   least 4 ``pclk`` cycles ("Llanfyllin-SSBS interface", section "Ports").
+3. Release the two resets, in either order. The synchronized reset ends two
+   edges after the pin rises, and all flops have taken their reset values by
+   the third edge after the pin fell ("Llanfyllin-SSBS specification",
+   section "Resets"). An APB access in the first ``pclk`` cycle after
+   ``presetn`` rises waits with ``apb_pready`` low for up to two cycles.
+4. Poll ``STATUS`` until BUSY and CORE_RESET both read 0 before the first
+   START. After either reset they stay set until the core's state has
+   crossed to ``pclk``.
 
-FFT
----
-
-The FFT sends each candidate as specified in "Llanfyllin-SSBS interface",
-section "RE input", with the receiver's candidate index in
-``s_axis_re_tuser[4:0]`` on every beat and ``s_axis_re_tlast`` on beat 288.
-
-The FFT must set ``s_axis_re_tuser[5]`` on the first beat of every window.
-After START the block accepts and discards beats until that beat arrives.
-``s_axis_re_tready`` stays low between windows, so the FFT must hold any
-beat that it offers there until the next window takes it. A window that ends
-on a pass or an input timeout can leave the rest of its candidates at the
-FFT. The FFT may flush them itself, or leave them for the next window to
-discard, which costs input time.
-
-With ``INPUT_TIMEOUT`` set, a window ends when the input stays idle for that
-many ``clk`` cycles while the block is ready, including the wait for the
-window's first beat after START. The timeout must therefore exceed the
-longest pause of the FFT inside a window and its start latency.
-
-Decoder
--------
-
-The decoder takes the LLR streams as specified in "Llanfyllin-SSBS
-interface", sections "LLR output" and "CRC verdicts". It must answer each
-stream once, in stream order, with the stream's tag
-(``m_axis_llr_tuser[7:3]``) echoed in ``crc_data[12:8]`` and the pass in
-``crc_data[0]``. A verdict without the expected tag is counted as unasked and
-ignored.
-
-The decoder's stream and verdict logic must be reset with ``rst_n``. A core
-reset cuts a stream without ``m_axis_llr_tlast`` and restarts the tags at 0,
-so a decoder that kept the partial stream would join it to the next one, and
-a verdict held across the reset would be ignored.
-
-``m_axis_llr_tready`` enters the block without a port flop and selects
-between holding and loading at the output flops of the stream. It should
-come from a flop in the decoder, and its path to the block must fit the
-external delay of the decoder interface. ``crc_ready`` falls after every
-accepted verdict until the verdict's record has crossed to ``pclk``.
-
-The throughput of the block assumes a decoder that takes one beat per cycle.
-``VERDICT_TIMEOUT`` should exceed the decoder's longest time from the last
-beat of a stream to its verdict, or verdicts are counted as missing.
-
-Software sequence
------------------
-
-1. After a reset, poll ``STATUS`` until BUSY and CORE_RESET are both 0.
-2. Write ``CELL_ID``, ``SEARCH``, ``THRESHOLD``, ``LLR_SHIFT``,
-   ``VERDICT_TIMEOUT`` and ``INPUT_TIMEOUT``. A configuration write while a
-   window runs ends with PSLVERR and changes nothing.
-3. Clear ``IRQ_STATUS`` by writing 1 to its bits, and set the bits of
-   ``IRQ_ENABLE`` that should raise ``irq`` (WINDOW_DONE and ERROR at
-   least).
-4. Write 1 to ``CONTROL.START``. The write completes when the core has
-   taken the start. PSLVERR means that the core was busy or in reset and
-   nothing started. The FFT may offer the window's beats before or after
-   the START.
-5. Wait for ``irq`` or poll ``IRQ_STATUS.WINDOW_DONE``. ``STATUS.BUSY`` can
-   fall a few ``pclk`` cycles before the window's last record has reached
-   the registers, so the results are read after WINDOW_DONE and not after
-   BUSY.
-6. Read ``WINDOW`` for the end reason, the passing entry and tag and the
-   number of decisions, then ``COUNTS``, ``VERDICTS`` and ``RESULT[0]`` to
-   ``RESULT[DECISIONS - 1]``.
-7. Clear ``IRQ_STATUS`` and continue with step 2 or 4 for the next window.
-
-The configuration stays in place across windows and across a core reset, so
-a window with the same configuration needs only steps 3 to 7.
-
-Physical integration
---------------------
-
-The LEF gives the outline, 210.87 x 142.02 µm, and the pins. The
-neighbours should be placed to match the pin edges.
+Each reset can also be used alone ("Llanfyllin-SSBS specification", section
+"Resets", and "Llanfyllin-SSBS interface", section "Resets"):
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interfaces
-     - Pin layer
-   * - west
-     - RE input (``s_axis_re_*``), in its upper 42 µm
-     - M4
-   * - east
-     - decoder (``m_axis_llr_*``, ``crc_*``)
-     - M4
-   * - north
-     - APB (``apb_*``), ``irq``, ``status_*``, ``clk``, ``rst_n``,
-       ``pclk``, ``presetn``
-     - M5
-   * - south
-     - scan (``scan_*``)
-     - M5
+   * - Reset
+     - Core
+     - APB side and ports
+   * - ``rst_n`` alone
+     - Ends any window at once and cuts a stream in progress without
+       ``m_axis_llr_tlast``. Clears the valid bits of the QCL entries, the
+       count of unanswered streams and the stream tag, and drops records
+       that have not yet crossed.
+     - From the third or fourth ``clk`` edge after ``rst_n`` falls until
+       the core leaves reset, ``s_axis_re_tready``, ``m_axis_llr_tvalid``,
+       ``crc_ready`` and the ``status_*`` outputs are low. The APB side
+       keeps its configuration, results and counters, sets
+       ``STATUS.CORE_RESET`` and ends a START that waits for the core with
+       an error.
+   * - ``presetn`` alone
+     - Finishes its window with the configuration it sampled. Drops its
+       records while the APB side is in reset and keeps ``crc_ready`` high
+       for verdicts as if the records had been taken.
+     - The registers return to their reset values, ``irq`` and
+       ``apb_pready`` are held low, and ``STATUS`` reads BUSY and
+       CORE_RESET until the core's state has crossed.
 
-The block routes its signals on M1 to M7 and obstructs those layers over its
-whole area, so chip signals must not cross it below M8. Its supply pins
-``VDD`` and ``VSS`` are straps on M8 and M9, which the chip grid must join.
+The decoder's stream and verdict logic must be reset with ``rst_n``. A core
+reset cuts a stream without its last beat and restarts the tags at 0, so a
+decoder that kept the partial stream would join it to the next one.
 
-The block's grid is designed for a static IR drop of at most 3% of the
-supply on each rail, measured from its M8 and M9 pins. Its analysis assumes 2.5 mW for each
-``fakeram_256x64`` and 4 mW for each ``fakeram_256x128`` (18 mW in all) on
-top of the macros' own Liberty power, and the cell power of sustained
-traffic. The drop in the chip grid above those pins adds to the block's own.
-Where the chip holds the whole path from its bumps to the cell rails to one
-limit, the chip grid's share is that limit less the block's 3%, or the
-block's grid must be analysed again against a smaller share.
+Port timing
+-----------
+
+The port budgets are those of "Llanfyllin-SSBS specification", section
+"Ports". Each external delay is the time the chip takes outside the block,
+from the launching edge to an input pin or from an output pin to the
+capturing edge. Minimum delays are 0 on all ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left in the block
+   * - RE input
+     - ``s_axis_re_*``
+     - ``clk``
+     - 325 ps
+     - 325 ps
+     - 489 ps
+   * - Decoder
+     - ``m_axis_llr_*``, ``crc_*``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+     - 284 ps
+   * - Status
+     - ``status_*``
+     - ``clk``
+     -
+     - 400 ps
+     - 414 ps
+   * - Interrupt
+     - ``irq``
+     - ``pclk``
+     -
+     - 400 ps
+     - 3.6 ns
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 1.8 ns
+     - 1.8 ns
+     - 2.2 ns
+
+Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output loaded with
+10 fF. Cells and nets carry 5% OCV, and the SRAM cells 10% (see
+"Estimates"). ``rst_n`` and ``presetn`` are bounded to 813.8 ps from the pin
+to the first stage of their synchronizer with no hold check. In the
+functional mode the scan ports are bounded to 813.8 ps with no hold check,
+and in the shift mode all ports have 4.0 ns in and out against their
+clock.
+
+The block's SDC gives each budget against the clock as it arrives at the
+block's registers, not at the clock pin. The interface constraints call
+``at_mean_arrival`` of the sign-off tool's SDC library, which returns the
+clock together with ``-reference_pin`` of the register clock pin nearest the
+mean arrival at every corner. Before the tree is built the budgets refer to
+the ideal clock. The hand-off SDC files carry the chosen pins as written by
+the sign-off build of commit 5a29758:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+   * - ``func``
+     - ``clk``
+     - ``u_correlator/u_schedule/preload_segment[3]$_DFF_P_/CLK``
+   * - ``func``
+     - ``pclk``
+     - ``u_apb_registers/result_data[15][8]$_DFFE_PP_/CLK``
+   * - ``shift``
+     - ``clk``
+     - ``u_search_control/count_fails[6]$_SDFFE_PP0P_/CLK``
+   * - ``shift``
+     - ``pclk``
+     - ``u_apb_registers/counts[17]$_SDFFE_PP0P_/CLK``
+
+The budgets therefore assume that the FFT, decoder and APB flops see the
+same clock edge as the block's registers. The chip's clock tree must balance
+them against the block's insertion delay, which the Liberty models give as
+their clock tree paths. Any imbalance comes out of the external budget for
+setup and out of the hold margin for hold. Measured from the clock pin, the
+Liberty models of the sign-off build of commit 5a29758 ask for hold times of
+up to 170.6 ps at SS and 112.4 ps at FF on the ``clk`` inputs, and up to
+105.3 ps at SS on the APB inputs.
+
+In the sign-off build of commit 5a29758 the worst output setup slack was
++56.1 ps (``m_axis_llr_tvalid``, func, SS) and the worst output hold slack
++45.5 ps (``m_axis_llr_tdata[4]``, func, FF). At TT and FF the block's worst
+setup path starts at ``m_axis_llr_tready``, which enters without a port
+flop and selects between holding and loading at the output flops of the
+stream ("Llanfyllin-SSBS interface", section "LLR output"). It should come
+from a flop in the decoder.
+
+Neighbours
+----------
+
+The FFT sends each candidate as specified in "Llanfyllin-SSBS interface",
+section "RE input", and must set ``s_axis_re_tuser[5]`` on the first beat of
+every window. After START the block accepts and discards beats until that
+beat arrives. ``s_axis_re_tready`` stays low between windows, so the FFT
+must hold any beat that it offers there until the next window takes it.
+With ``INPUT_TIMEOUT`` set, the timeout must exceed the FFT's longest pause
+inside a window and its latency from START to the first beat.
+
+The decoder must answer each stream once, in stream order, with the stream's
+tag (``m_axis_llr_tuser[7:3]``) in ``crc_data[12:8]`` and the pass in
+``crc_data[0]`` ("Llanfyllin-SSBS interface", section "CRC verdicts").
+``crc_ready`` falls after each accepted verdict until its record has
+crossed to ``pclk``. The block's throughput assumes a decoder that takes one
+beat per cycle. ``VERDICT_TIMEOUT`` should exceed the decoder's longest time
+from the last beat of a stream to its verdict.
+
+Software
+--------
+
+Software starts once ``STATUS`` has cleared after reset (see "Resets").
+
+1. Write ``CELL_ID``, ``SEARCH``, ``THRESHOLD``, ``LLR_SHIFT``,
+   ``VERDICT_TIMEOUT`` and ``INPUT_TIMEOUT``.
+2. Clear ``IRQ_STATUS`` by writing 1 to its bits, and enable in
+   ``IRQ_ENABLE`` the events that should raise ``irq`` (at least
+   WINDOW_DONE and ERROR).
+3. Write 1 to ``CONTROL.START``. The write completes when the core has
+   taken the start, and PSLVERR means that the core was busy or in reset
+   and nothing started.
+4. Wait for ``irq`` or poll ``IRQ_STATUS.WINDOW_DONE``.
+5. Read ``WINDOW`` for the end reason, the passing entry and tag and the
+   number of decisions, then ``COUNTS``, ``VERDICTS`` and ``RESULT[0]`` to
+   ``RESULT[DECISIONS - 1]``.
+6. Clear ``IRQ_STATUS`` and continue with step 1, or with step 3 when the
+   configuration stays.
+
+The configuration is kept across windows and across a core reset.
 
 Scan
 ----
 
-The block has 12 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
-within 5% of the mean length. ``scan_en`` high selects shift at up to 100
-MHz, with ``clk`` and ``pclk`` both from the tester clock. ``scan_en`` must
-be held low in functional operation, because it also opens every clock
-gate. Chains pass between the ``clk`` and ``pclk`` flops through lockup
-latches, and the synchronizer flops are not on any chain.
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en``
+high selects shift, in which ``clk`` and ``pclk`` both run at 100 MHz (10 ns)
+from the tester. ``scan_en`` must be held low in functional operation, because
+it also opens the clock gates. It is fixed by case analysis in both modes, so
+its transitions are not timed, and no capture mode was signed off. Paths
+between ``clk`` and ``pclk`` flops have no hold check in the functional mode,
+so capture patterns must not rely on a capture from one domain into the other.
 
-Paths between ``clk`` and ``pclk`` flops are not timed for capture, so test
-patterns must not rely on a capture across the two domains. The scan DEF
-gives the order of every chain in segments. A chip-level stitch may reorder
-the flops within a segment but must keep each lockup latch between its two
+All flops are on a chain except the 18 flops of the synchronizers and reset
+synchronizers. Five chains start with ``pclk`` flops and continue with
+``clk`` flops. Each of them has a ``DLLx1_ASAP7_75t_L`` lockup latch
+(``scan_lockup_<chain>``) after its last ``pclk`` flop, clocked by ``pclk``
+and transparent while ``pclk`` is low. Each flop shifts from ``SI`` to its
+inverting output ``QN``, and the latches do not invert. The chains of the
+sign-off build of commit 5a29758 (scan chain report of the placement stage)
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - ``pclk`` flops
+     - ``clk`` flops
+     - Lockup latch
+   * - 0 to 3
+     - 642 each
+     - 0
+     - 642
+     -
+   * - 4 to 6
+     - 641 each
+     - 0
+     - 641
+     -
+   * - 7
+     - 641
+     - 153
+     - 488
+     - ``scan_lockup_7``
+   * - 8
+     - 641
+     - 201
+     - 440
+     - ``scan_lockup_8``
+   * - 9
+     - 641
+     - 200
+     - 441
+     - ``scan_lockup_9``
+   * - 10
+     - 641
+     - 213
+     - 428
+     - ``scan_lockup_10``
+   * - 11
+     - 641
+     - 68
+     - 573
+     - ``scan_lockup_11``
+
+The chains hold 7,696 flops, a mean of 641.3, and no chain lies more than
+0.10% from the mean. The scan shift simulation of the hand-off netlist in
+the same build passed a pattern through all 12 chains with their lengths
+taken as their flop counts. That simulation has no delays.
+
+In the sign-off build of commit 5a29758 the shift mode closed with +618.0 ps
+of setup slack at SS and +19.7 ps of hold slack at SS and +4.4 ps at FF.
+
+The scan DEF (``ssbs.scandef``) lists 17 segments. Chains 0 to 6 are one
+segment each (``chain_<n>_clk``). Chains 7 to 11 are two segments each,
+``chain_<n>_pclk`` from ``scan_in[n]`` to the D pin of the lockup latch and
+``chain_<n>_clk`` from its Q pin to ``scan_out[n]``. Each segment is
+FLOATING, in a PARTITION named after its clock with its length as MAXBITS.
+A chip-level reorder may move flops only within a segment, or between
+segments of one partition, and must keep each lockup latch between its two
 segments.
+
+Estimates
+---------
+
+The kit provides the SRAM Liberty as a single typical view, and the power of
+the macros is partly assumed ("Llanfyllin-SSBS specification", section
+"Memories"). The following rest on one or both and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Rests on
+   * - Liberty models ``ssbs_ss.lib`` and ``ssbs_ff.lib``
+     - the typical SRAM Liberty, used at SS and FF with its derate
+   * - Constraints ``ssbs_func.sdc``, ``ssbs_shift.sdc`` and
+       ``ssbs_model.sdc``
+     - the derate on the ``fakeram_*`` cells, which belongs to the typical
+       view and must go when corner views of the real memories replace it
+   * - Sign-off slack on any path to or from an SRAM pin
+     - the typical SRAM Liberty
+   * - Power and IR drop (see "IR drop")
+     - the assumed macro power and the power in the SRAM Liberty
+
+The LEF, the netlists, the SPEF files and the scan DEF do not depend on the
+SRAM Liberty or the macro power. The GDS holds the SRAM macros as empty
+cells, since the kit has no layout for them. Before chip sign-off the SRAM
+views must be replaced with corner views of the real memories, the block
+timed again, and the memory layouts merged into the GDS.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views to ``build/ssbs/views`` from the final
-database, ahead of the whole sign-off run.
+``make views`` writes the views to ``build/ssbs/views`` from the final
+database (``build/ssbs/eco.odb`` unless ``VIEW_DB`` names another) and copies
+the GDS there, which must be newer than that database. It then reads the
+views back (the GDS in KLayout, the LEF in OpenROAD, the netlist with the
+SPEF, SDC and Liberty files in OpenSTA) and fails on any warning. The SS
+Liberty model is compared port by port with the timing of the netlist it was
+written from, in ``views/ssbs_ss_model_check.rpt``.
+
+``make signoff`` builds all stages to the GDS (``make final``), runs
+``make views``, and then runs ``signoff run signoff/ssbs.toml`` and the
+project's own checks of the final database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
+     - Written by
      - Content
-   * - GDS
-     - layout of the block, with the SRAM macros as empty cells to be
-       replaced by the memory layouts
    * - LEF
-     - outline, signal pins on M4 and M5, supply straps on M8 and M9,
-       obstructions on M1 to M7
+     - ``views/ssbs.lef``
+     - ``make views``
+     - outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M8 and
+       M9, obstruction of M1 to M7 over the whole die
    * - Netlist
-     - final Verilog netlist with scan chains, lockup latches, clock tree
-       and repair buffers
-   * - Liberty, SS and FF
-     - timing models of the routed block, one per corner, built without
-       driving cells on the inputs so that the chip's own drivers apply
+     - ``views/ssbs.v``
+     - ``make views``
+     - final netlist with scan chains, lockup latches, clock trees and
+       repair buffers, without tap and filler cells
+   * - Physical netlist
+     - ``views/ssbs_physical.v``
+     - ``make views``
+     - the same with all cells and the supply connections
    * - SPEF
-     - parasitics of the routed block
+     - ``views/ssbs_ss.spef``, ``views/ssbs_ff.spef``
+     - ``make views``
+     - extracted parasitics of the routed block
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``views/ssbs_func.sdc``, ``views/ssbs_shift.sdc``
+     - ``make views``
+     - constraints of the two modes, with propagated clocks and the
+       reference pins written out
+   * - Model SDC
+     - ``views/ssbs_model.sdc``
+     - ``make views``
+     - the ``func`` constraints without the driving cell, from which the
+       Liberty models are written
+   * - Liberty
+     - ``views/ssbs_ss.lib``, ``views/ssbs_ff.lib``
+     - ``make views``
+     - timing models of the ``func`` mode at SS (0.63 V, 100 °C) and FF
+       (0.77 V, 0 °C)
    * - Scan DEF
-     - order of the 12 chains
+     - ``views/ssbs.scandef``
+     - ``make place``, copied by ``make views``
+     - order of the 12 chains in segments
+   * - DEF
+     - ``eco.def``
+     - ``make eco``
+     - placed and routed block
+   * - GDS
+     - ``views/ssbs.gds``
+     - ``make final``, copied by ``make views``
+     - layout with the SRAM macros as empty cells
 
-The kit provides only a typical Liberty view of the SRAM macros, which the
-block's timing uses at both corners with a 10% derate. Every figure in these
-views on a path to or from an SRAM pin, and the IR drop, is therefore an
-estimate. The chip team should replace the SRAM views with the memory's own
-corner views and time the block again before chip sign-off.
+Files are under ``build/ssbs``. Both SPEF files come from one extraction with
+the kit's rules, and they differ only in their date. The Liberty models are
+written without a driving cell on the inputs, so that the chip's drivers
+apply, and model the ``func`` mode only. The shift mode can be timed at the
+chip level with the netlist, the SPEF and ``ssbs_shift.sdc``. The sign-off run
+writes separate exports of the final database under ``build/signoff/ssbs``,
+which it analyses. The hand-off set is the one in ``build/ssbs/views``.
