@@ -12,83 +12,80 @@ read_spef -corner slow $run/route.spef
 read_spef -corner fast $run/route.spef
 report_stage eco_before
 
-# placement and connectivity before the repair
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-  }]
-}
-proc snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_physical $inst]} continue
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $cells
-}
-set before [snapshot]
-set pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set pins [$net getName] [net_pins $net]
-}
-
-# repair on extracted parasitics
-# Nets that the repair changes have no parasitics until the next extraction, so a
-# pin swap or a new buffer looks better here than it routes. Setup is repaired by
-# threshold voltage and size only, which keep the extracted nets, with 3 ps to spare.
-# This extraction read hold within 0.6 ps of the sign-off run's, so hold keeps 3 ps.
-remove_fillers
+# Repairs here only swap a cell for its twin of the other threshold voltage. The
+# twins share footprint and pins, so every wire and the extraction stay valid and
+# nothing is routed again. A repair that adds or moves cells needs detailed_route,
+# which takes no area, walks the whole block, and stopped on a pin without an access
+# point (DRT-1231) on a net that no repair had touched.
+# The global router is started only because a swap notifies it.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin 3
 
-# Cells that kept their master and place are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# setup: SLVT in for LVT on the failing paths, with 3 ps to spare
+repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint
+
+# hold: LVT back in for SLVT on the failing paths, kept only where setup stays met
+proc twin {master flavour} {
+  set name [$master getName]
+  set other [expr {$flavour eq "L" ? [regsub {_SL$} $name _L] : [regsub {_L$} $name _SL]}]
+  if {$other eq $name} {
+    return NULL
+  }
+  [ord::get_db] findMaster $other
+}
+
+set hold_margin 3.0
+set swapped 0
+set tried {}
+for {set pass 0} {$pass < 500} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max [expr {$hold_margin * 1e-12}] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set swap ""
+  foreach pin [[[lindex $ends 0] path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+    if {[get_property $pin direction] ne "output"} continue
+    set slower [twin [$inst getMaster] L]
+    if {$slower ne "NULL"} {
+      set swap $inst
+      break
+    }
+  }
+  # With no SLVT cell on the path, the capturing flop tries its twin, which has
+  # another hold time and clock pin load.
+  if {$swap eq ""} {
+    set endpoint [get_full_name [[lindex $ends 0] pin]]
+    set flop [sta::sta_to_db_inst [[[lindex $ends 0] pin] instance]]
+    set before [[lindex $ends 0] slack]
+    set master [$flop getMaster]
+    set other [twin $master [expr {[string match *_SL [$master getName]] ? "L" : "SL"}]]
+    if {$other ne "NULL" && ![dict exists $tried [$flop getName]]} {
+      dict set tried [$flop getName] 1
+      $flop swapMaster $other
+      if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] <= $before} {
+        $flop swapMaster $master
+      } else {
+        incr swapped
+      }
+      continue
+    }
+    puts [format "eco: hold at %s not repaired, %.2f ps" $endpoint [expr {$before * 1e12}]]
+    report_checks -path_delay min -corner fast -through [get_pins $endpoint] -fields {fanout cap slew}
+    break
+  }
+  dict set tried [$swap getName] 1
+  set master [$swap getMaster]
+  $swap swapMaster [twin $master L]
+  if {[sta::worst_slack -max -corner slow] < 0} {
+    $swap swapMaster $master
+  } else {
+    incr swapped
   }
 }
-join_fence
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set after [snapshot]
-set changed_cells [expr {[dict size $after] - [llength $locked]}]
-puts "eco: $changed_cells cells new, resized or moved of [dict size $after]"
+puts "eco: $swapped cells swapped for hold"
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# detailed_route takes no area, and its first passes visit the whole block however
-# few nets lost their wires, so this costs about as much as a full routing pass.
-if {$rerouted} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $reports/eco_antennas.rpt
-}
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
+# electrical check against the Liberty limits
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $run/eco.odb
 write_def $run/eco.def
