@@ -69,6 +69,23 @@ for {set pass 0} {$pass < 500} {incr pass} {
       }
       continue
     }
+
+    # Last, the leaf buffer that clocks the capturing flop goes to SLVT, which clocks
+    # its flops a few ps earlier at FF.
+    set leaf [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+    set master [$leaf getMaster]
+    set faster [twin $master SL]
+    if {$faster ne "NULL" && ![dict exists $tried [$leaf getName]]} {
+      dict set tried [$leaf getName] 1
+      $leaf swapMaster $faster
+      if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] <= $before} {
+        $leaf swapMaster $master
+      } else {
+        incr swapped
+        puts "eco: clock leaf [$leaf getName] to SLVT for hold"
+      }
+      continue
+    }
     puts [format "eco: hold at %s not repaired, %.2f ps" $endpoint [expr {$before * 1e12}]]
     report_checks -path_delay min -corner fast -through [get_pins $endpoint] -fields {fanout cap slew}
     break
