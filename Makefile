@@ -134,7 +134,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 inputs_cts := flow/common.tcl flow/cts.tcl $(SDC_FILES) $(HASH)/detail
 inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
-inputs_eco := flow/common.tcl flow/eco.tcl $(SDC_FILES) $(HASH)/route
+inputs_eco := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(HASH)/route
 inputs_final := scripts/layout_picture.py $(HASH)/eco
 
 $(HASH)/cts: $(HASH)/detail
@@ -151,6 +151,7 @@ $(RUN)/route.odb: $(HASH)/route | $(RUN)/cts.odb
 # last repairs on the extracted, routed database
 $(RUN)/eco.odb: $(HASH)/eco | $(RUN)/route.odb
 	$(STAGE) flow/eco.tcl
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/eco_apply.log flow/eco_apply.tcl
 
 # GDS from the routed DEF, with the platform's layer map and the cells' own GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written

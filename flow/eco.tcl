@@ -13,12 +13,19 @@ read_spef -corner fast $run/route.spef
 report_stage eco_before
 
 # Repairs here only swap a cell for its twin of the other threshold voltage. The
-# twins share footprint and pins, so every wire and the extraction stay valid and
-# nothing is routed again. A repair that adds or moves cells needs detailed_route,
-# which takes no area, walks the whole block, and stopped on a pin without an access
-# point (DRT-1231) on a net that no repair had touched.
+# twins share footprint and pins, so every wire stays valid and nothing is routed
+# again. A repair that adds or moves cells needs detailed_route, which takes no area,
+# walks the whole block, and stopped on a pin without an access point (DRT-1231) on
+# a net that no repair had touched.
+# The swaps are only chosen here. The repair's parasitics updates route the nets of
+# tried cells again globally, which takes their wires, so eco_apply.tcl makes the
+# chosen swaps on a fresh copy of the routed database.
 # The global router is started only because a swap notifies it.
 global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # setup: SLVT in for LVT on the failing paths, with 3 ps to spare
 repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint
@@ -101,15 +108,15 @@ for {set pass 0} {$pass < 500} {incr pass} {
 }
 puts "eco: $swapped cells swapped for hold"
 
-# electrical check against the Liberty limits
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $run/eco.odb
-write_def $run/eco.def
-write_verilog $run/eco.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $run/eco.spef
-read_spef -corner slow $run/eco.spef
-read_spef -corner fast $run/eco.spef
-report_stage eco
+# chosen swaps, as instance and new master
+set swaps [open $run/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $swaps [list [$inst getName] $master]
+    incr count
+  }
+}
+close $swaps
+puts "eco: $count swaps chosen"
