@@ -1,16 +1,16 @@
 name,figure,value
 ssbs,bench_candidate_cycles,445
 ssbs,bench_decision_cycles,18
-ssbs,cell_area_um2,9772.17
+ssbs,cell_area_um2,9495.06
 ssbs,core_area_um2,28441.9
 ssbs,die_area_um2,29947.8
 ssbs,excepted_endpoints,1656
 ssbs,exceptions,14
-ssbs,hold_slack_ns,0.004378
+ssbs,hold_slack_ns,0.00133
 ssbs,max_delays_ns,0.8138
 ssbs,period_ns,0.8138
-ssbs,power_mw,53.0981
-ssbs,setup_slack_ns,0.003213
-ssbs,synth_cells,68629
-ssbs,timed_endpoints,32142
-ssbs,wire_length_um,360676
+ssbs,power_mw,53.0836
+ssbs,setup_slack_ns,0.003141
+ssbs,synth_cells,68218
+ssbs,timed_endpoints,32410
+ssbs,wire_length_um,353598
