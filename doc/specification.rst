@@ -821,11 +821,13 @@ of no size would leave about 53,000 cells. The flow then adds cells by
 design. Placement repair takes out about 1,560 of the synthesis buffers and
 adds 257 port buffers (66,667 cells after detailed placement), the clock
 tree adds about 1,760 buffers, and hold repair about 1,800 buffers once the
-SRAM clocks lead the registers. Routing repair and the ECO add about 100.
+SRAM clocks lead the registers. Routing repair adds about 130, and the ECO
+swaps cells without adding any.
 The corrected estimate of placed cells at 2 segments is therefore 70,000,
 and the project's own placed-cell target holds the placed count to it within
 +10%. The figures come from the detail and clock-tree stages of the build
-that preceded the release run.
+that preceded the release run, and the release build reproduced them
+exactly.
 
 .. list-table::
    :header-rows: 1

@@ -108,3 +108,25 @@ Overflow and DRC count are given once the design is routed.
      - 9,772
      - 74,917
      - eco_signoff.rst
+   * - lane controls, clock tree, fixed outline
+     - e4e935d
+     - detailed route, fill; ECO stopped (DRT-1231)
+     - -12.6 (extracted, flow SDC)
+     - -89.2
+     - -0.1
+     - 0
+     - 0 router violations
+     - 9,495
+     - 70,379
+     - release_1_0.rst
+   * - release 1.0
+     - a92f328 (stages before the ECO from e4e935d)
+     - ECO by threshold-voltage swaps, whole sign-off run, PASS
+     - +3.1 (sign-off)
+     - 0
+     - +1.3 func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_0.rst
