@@ -11,13 +11,15 @@ give what the chip must provide around the block and what the hand-off views
 contain.
 
 Limits quoted here are the specification's. Measured figures come from the
-sign-off build of commit 5a29758, which is named with each of them.
+release 1.0 build, which is the build of commit a92f328. Its stages up to
+and including routing were built from commit e4e935d, and its ECO and later
+stages at commit a92f328. Each figure names the report or run that gave it.
 
 Outline
 -------
 
 The outline is fixed at RTL freeze ("Llanfyllin-SSBS specification", section
-"Outline"). In the sign-off build of commit 5a29758 it is:
+"Outline"). In the release 1.0 build it is:
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,7 @@ The outline is fixed at RTL freeze ("Llanfyllin-SSBS specification", section
 All coordinates in these notes are in µm from the lower-left corner of the
 die. The block routes its signals on M1 to M7, which the LEF obstructs over
 the whole die. On M8 and M9 the LEF holds only the supply pins, so chip
-routes on those layers must keep clear of the straps. The LEF of the
-sign-off build of commit 5a29758 obstructs M8, M9 and the implant layers as
-well.
+routes on those layers must keep clear of the straps.
 
 Pins
 ----
@@ -53,7 +53,8 @@ the west and east edges are on M4, and pins on the north and south edges on
 M5. Each bus is placed in bit order, bit 0 at the lowest coordinate.
 Positions below are pin centres, along y on the west and east edges and along
 x on the north and south edges, as read from the final database of the
-sign-off build of commit 5a29758. The LEF holds the same shapes.
+release 1.0 build (``eco.odb``). The LEF of that build holds the same
+shapes and the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -264,16 +265,20 @@ South edge, scan:
      - tester
      - 76.620 to 96.156
 
-In the sign-off build of commit 5a29758 each signal port has a buffer
-between its pin and the block's logic.
+In the release 1.0 build every output, and every input that the logic
+reads, has one buffer between its pin and the block's logic. ``clk`` and
+``pclk`` each drive the two root buffers of their tree. The 15 inputs that
+the logic does not read (``apb_paddr[1:0]``, ``apb_pprot[2:0]``,
+``crc_data[15:13]`` and ``crc_data[7:1]``) connect to nothing inside the
+block.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins made of the block's top straps, on M8 and M9.
 Every strap is 1.6 µm wide, the ``VSS`` and ``VDD`` straps of a pair are
-1.0 µm apart, and the pairs repeat at a pitch of 27.0 µm. In the sign-off
-build of commit 5a29758 the straps lie at:
+1.0 µm apart, and the pairs repeat at a pitch of 27.0 µm. In the final
+database of the release 1.0 build the straps lie at:
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +339,8 @@ to the cell rails to one limit can give the chip grid only that limit less
 3%. A larger chip share needs the block's grid to be analysed again against
 a smaller one.
 
-The sign-off build of commit 5a29758 measured, at 0.70 V with ideal supplies
-on the M9 straps:
+The sign-off run of the release 1.0 build measured, at 0.70 V with ideal
+supplies on the M9 straps:
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +350,12 @@ on the M9 straps:
      - Place (µm)
      - Limit
    * - ``VDD``
-     - 2.33% (16.3 mV)
-     - 52.76, 31.05
+     - 2.32% (16.2 mV)
+     - 171.63, 23.33
      - 3%
    * - ``VSS``
-     - 2.25% (15.8 mV)
-     - 160.46, 21.60
+     - 2.40% (16.8 mV)
+     - 97.47, 38.88
      - 3%
 
 The analysis used the power of the workload test at TT, 53.1 mW, of which
@@ -396,7 +401,8 @@ neither clock should be stopped while a window runs (``STATUS.BUSY`` set) or
 an APB access is in progress.
 
 Each clock has a tree of its own, built from its pin on the north edge. The
-sign-off build of commit 5a29758 measured:
+arrivals below come from the sign-off run of the release 1.0 build, and the
+Liberty figures from its models ``ssbs_ss.lib`` and ``ssbs_ff.lib``:
 
 .. list-table::
    :header-rows: 1
@@ -405,21 +411,28 @@ sign-off build of commit 5a29758 measured:
      - ``clk``
      - ``pclk``
    * - Mean clock arrival at the registers, SS / TT / FF
-     - 288.0 / 213.5 / 171.2 ps
-     - 208.3 / 153.7 / 123.3 ps
+     - 299.2 / 221.3 / 176.9 ps
+     - 197.3 / 146.7 / 118.5 ps
    * - Clock tree path in the SS Liberty model, min / max
-     - 222.9 / 357.7 ps
-     - 176.2 / 233.7 ps
+     - 184.1 / 329.3 ps
+     - 153.0 / 215.8 ps
    * - Clock tree path in the FF Liberty model, min / max
-     - 135.2 / 222.6 ps
-     - 107.3 / 131.1 ps
+     - 114.5 / 190.5 ps
+     - 99.7 / 122.6 ps
    * - Pin capacitance, SS / FF model
-     - 8.96 / 9.43 fF
+     - 9.62 / 10.08 fF
      - 8.43 / 8.89 fF
 
-In the same build the clock skew was 96.6 ps, and the worst clock-pin slew
-39.0 ps at TT. The port registers of ``clk`` lie within 35.4 ps of the mean
-arrival at SS, against the specification's 40.7 ps.
+In the same run the clock skew was 106.2 ps and the worst clock-pin slew
+40.9 ps at TT. The skew is set by the first stage of the core reset
+synchronizer (``u_core_reset_sync/first_stage$_DFF_P_``), which hangs on an
+upper branch of the ``clk`` tree and is reached 82.8 ps ahead of the mean at
+SS. The port registers of ``clk`` lie within 30.9 ps of the mean arrival
+at SS, against the specification's 40.7 ps. The clock pins of the six SRAM
+macros are also reached early, at a mean of 216.3 ps at SS, about 83 ps ahead
+of the register mean (clock report of the ECO stage). That figure is an
+estimate, because the load of the SRAM clock pins comes from the typical
+SRAM Liberty.
 
 In the shift mode both ``clk`` and ``pclk`` are driven from the tester's
 clock (see "Scan"). They must come from the same source with aligned
@@ -546,8 +559,8 @@ block's registers, not at the clock pin. The interface constraints call
 ``at_mean_arrival`` of the sign-off tool's SDC library, which returns the
 clock together with ``-reference_pin`` of the register clock pin nearest the
 mean arrival at every corner. Before the tree is built the budgets refer to
-the ideal clock. The hand-off SDC files carry the chosen pins as written by
-the sign-off build of commit 5a29758:
+the ideal clock. The hand-off SDC files of the release 1.0 build carry the
+chosen pins as follows, and ``ssbs_model.sdc`` uses those of ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -557,33 +570,35 @@ the sign-off build of commit 5a29758:
      - Reference pin
    * - ``func``
      - ``clk``
-     - ``u_correlator/u_schedule/preload_segment[3]$_DFF_P_/CLK``
+     - ``u_correlator/u_lane[4]/term_i[4]$_DFF_P_/CLK``
    * - ``func``
      - ``pclk``
-     - ``u_apb_registers/result_data[15][8]$_DFFE_PP_/CLK``
+     - ``u_apb_registers/result_data[5][12]$_DFFE_PP_/CLK``
    * - ``shift``
      - ``clk``
-     - ``u_search_control/count_fails[6]$_SDFFE_PP0P_/CLK``
+     - ``u_llr_output/queue[0][12]$_DFFE_PP_/CLK``
    * - ``shift``
      - ``pclk``
-     - ``u_apb_registers/counts[17]$_SDFFE_PP0P_/CLK``
+     - ``u_apb_registers/window[9]$_SDFFE_PP0P_/CLK``
 
 The budgets therefore assume that the FFT, decoder and APB flops see the
 same clock edge as the block's registers. The chip's clock tree must balance
 them against the block's insertion delay, which the Liberty models give as
 their clock tree paths. Any imbalance comes out of the external budget for
 setup and out of the hold margin for hold. Measured from the clock pin, the
-Liberty models of the sign-off build of commit 5a29758 ask for hold times of
-up to 170.6 ps at SS and 112.4 ps at FF on the ``clk`` inputs, and up to
-105.3 ps at SS on the APB inputs.
+Liberty models of the release 1.0 build ask for hold times of up to
+197.4 ps at SS and 119.6 ps at FF on the ``clk`` inputs (both at
+``m_axis_llr_tready``, and up to 182.0 ps and 118.4 ps on the others), and
+up to 110.9 ps at SS and 73.7 ps at FF on the APB inputs.
 
-In the sign-off build of commit 5a29758 the worst output setup slack was
-+56.1 ps (``m_axis_llr_tvalid``, func, SS) and the worst output hold slack
-+45.5 ps (``m_axis_llr_tdata[4]``, func, FF). At TT and FF the block's worst
-setup path starts at ``m_axis_llr_tready``, which enters without a port
-flop and selects between holding and loading at the output flops of the
-stream ("Llanfyllin-SSBS interface", section "LLR output"). It should come
-from a flop in the decoder.
+In the sign-off run of the release 1.0 build the worst output setup slack
+was +78.2 ps (``crc_ready``, func, SS) and the worst output hold slack
++47.6 ps (``m_axis_llr_tuser[0]``, func, FF). At TT and FF the block's worst
+setup path (+64.0 ps and +87.5 ps, to ``m_axis_llr_tdata[8]``) starts at
+``m_axis_llr_tready``, which enters without a port flop and selects between
+holding and loading at the output flops of the stream ("Llanfyllin-SSBS
+interface", section "LLR output"). It should come from a flop in the
+decoder.
 
 Neighbours
 ----------
@@ -642,9 +657,8 @@ synchronizers. Five chains start with ``pclk`` flops and continue with
 ``clk`` flops. Each of them has a ``DLLx1_ASAP7_75t_L`` lockup latch
 (``scan_lockup_<chain>``) after its last ``pclk`` flop, clocked by ``pclk``
 and transparent while ``pclk`` is low. Each flop shifts from ``SI`` to its
-inverting output ``QN``, and the latches do not invert. The chains of the
-sign-off build of commit 5a29758 (scan chain report of the placement stage)
-are:
+inverting output ``QN``, and the latches do not invert. The scan chain
+report of the placement stage of the release 1.0 build gives the chains as:
 
 .. list-table::
    :header-rows: 1
@@ -654,49 +668,49 @@ are:
      - ``pclk`` flops
      - ``clk`` flops
      - Lockup latch
-   * - 0 to 3
-     - 642 each
+   * - 0 to 6
+     - 648 each
      - 0
-     - 642
-     -
-   * - 4 to 6
-     - 641 each
-     - 0
-     - 641
+     - 648
      -
    * - 7
-     - 641
-     - 153
-     - 488
+     - 647
+     - 133
+     - 514
      - ``scan_lockup_7``
    * - 8
-     - 641
-     - 201
-     - 440
+     - 647
+     - 194
+     - 453
      - ``scan_lockup_8``
    * - 9
-     - 641
-     - 200
+     - 647
+     - 206
      - 441
      - ``scan_lockup_9``
    * - 10
-     - 641
-     - 213
-     - 428
+     - 647
+     - 203
+     - 444
      - ``scan_lockup_10``
    * - 11
-     - 641
-     - 68
-     - 573
+     - 647
+     - 99
+     - 548
      - ``scan_lockup_11``
 
-The chains hold 7,696 flops, a mean of 641.3, and no chain lies more than
-0.10% from the mean. The scan shift simulation of the hand-off netlist in
-the same build passed a pattern through all 12 chains with their lengths
-taken as their flop counts. That simulation has no delays.
+The chains hold 7,771 flops, a mean of 647.6, and no chain lies more than
+0.09% from the mean. The flops left off the chains are the two stages of
+the core and APB reset synchronizers, of ``u_apb_registers/u_record_sync``
+(one bit), and of ``u_apb_registers/u_state_sync`` and
+``u_search_control/u_synchronizer`` (three bits each), as listed by the
+scan swap report of the scan stage. The scan shift simulation of the
+hand-off netlist in the release 1.0 build passed a pattern through all 12
+chains in 1,295 shift cycles, with each chain's length taken from the scan
+DEF as its flop count. That simulation has no delays.
 
-In the sign-off build of commit 5a29758 the shift mode closed with +618.0 ps
-of setup slack at SS and +19.7 ps of hold slack at SS and +4.4 ps at FF.
+In the release 1.0 build the shift mode closed with +538.2 ps of setup slack
+at SS and +4.8 ps of hold slack at SS and +1.3 ps at FF (sign-off run).
 
 The scan DEF (``ssbs.scandef``) lists 17 segments. Chains 0 to 6 are one
 segment each (``chain_<n>_clk``). Chains 7 to 11 are two segments each,
@@ -743,9 +757,9 @@ Hand-off views
 database (``build/ssbs/eco.odb`` unless ``VIEW_DB`` names another) and copies
 the GDS there, which must be newer than that database. It then reads the
 views back (the GDS in KLayout, the LEF in OpenROAD, the netlist with the
-SPEF, SDC and Liberty files in OpenSTA) and fails on any warning. The SS
-Liberty model is compared port by port with the timing of the netlist it was
-written from, in ``views/ssbs_ss_model_check.rpt``.
+SPEF, SDC and Liberty files in OpenSTA) and fails on any warning. It also
+checks the SS Liberty model against the block (see "Liberty model
+accuracy").
 
 ``make signoff`` builds all stages to the GDS (``make final``), runs
 ``make views``, and then runs ``signoff run signoff/ssbs.toml`` and the
@@ -811,3 +825,79 @@ apply, and model the ``func`` mode only. The shift mode can be timed at the
 chip level with the netlist, the SPEF and ``ssbs_shift.sdc``. The sign-off run
 writes separate exports of the final database under ``build/signoff/ssbs``,
 which it analyses. The hand-off set is the one in ``build/ssbs/views``.
+
+Liberty model accuracy
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` compares the SS Liberty model port by port with the timing of
+the netlist it was written from and writes the result to
+``views/ssbs_ss_model_check.rpt``. Each row gives the worst bit of a bus.
+The setup values are the Liberty setup constraint against the data delay
+from the port less the capture clock latency plus the library setup time.
+The clock-to-output values are the Liberty delay at the port load against
+the data arrival at the port from the launch edge. Neither includes the
+clock uncertainty. In the release 1.0 build the report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - Clock
+     - Bits
+     - Liberty (ps)
+     - Block (ps)
+     - Difference (ps)
+   * - ``s_axis_re_tdata``
+     - setup
+     - ``clk``
+     - 48
+     - -121.8
+     - -102.6
+     - -19.3
+   * - ``crc_data``
+     - setup
+     - ``clk``
+     - 6
+     - -128.4
+     - -108.3
+     - -20.0
+   * - ``apb_pwdata``
+     - setup
+     - ``pclk``
+     - 32
+     - -64.2
+     - -51.6
+     - -12.6
+   * - ``m_axis_llr_tdata``
+     - clock to output
+     - ``clk``
+     - 64
+     - 454.1
+     - 477.8
+     - -23.7
+   * - ``crc_ready``
+     - clock to output
+     - ``clk``
+     - 1
+     - 453.1
+     - 476.7
+     - -23.6
+   * - ``apb_prdata``
+     - clock to output
+     - ``pclk``
+     - 32
+     - 904.0
+     - 950.1
+     - -46.0
+
+The difference is the Liberty value less the block's. The SS model is
+therefore optimistic at every compared port. It asks for 12.6 ps to 20.0 ps
+less setup time than the block needs and gives output delays 23.6 ps to
+46.0 ps shorter than the block's. The differences are nearly the same on
+every bit of a bus (within 2 ps on the inputs). Their cause has not been
+found, and the FF model was not compared. Until the models are corrected,
+chip timing with ``ssbs_ss.lib`` must allow at least these differences as
+margin, or time the block from the netlist, the SPEF and
+``ssbs_func.sdc``. The ten ``crc_data`` bits that the logic does not read
+have no setup check in either the block or the model.
