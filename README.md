@@ -23,12 +23,14 @@ Release 1.0 is signed off. A clean clone of commit e4e935d with an empty
 `build/` built every stage from synthesis through detailed routing, and
 `make signoff` at commit a92f328, whose inputs to those stages are the same,
 redid the ECO stage and ran GDS, views, `signoff run signoff/ssbs.toml` and
-the project's own checks (runs/release_1_0.rst). In the project's checkout,
-on that build, `signoff run signoff/ssbs.toml --record` ended
-`SIGNOFF PASS ssbs: 28 passed` and `--release` ended `SIGNOFF PASS ssbs: 29 passed`. The RTL is
-that of commit 1fd513d. The figures below come from that build unless the
-source says otherwise. Every own check of `make signoff` passed: targets,
-clocks, four-state, scan shift and bad inputs.
+the project's own checks (runs/release_1_0.rst). Its sign-off run failed
+only the record check, because runs/signoff.csv still held the figures of
+5a29758. In the project's checkout, on that build, `signoff run
+signoff/ssbs.toml --record` renewed the record and ended `SIGNOFF PASS ssbs:
+28 passed`, and `--release` ended `SIGNOFF PASS ssbs: 29 passed`. Every own
+check of `make signoff` passed: targets, clocks, four-state, scan shift and
+bad inputs. The RTL is that of commit 1fd513d. The figures below come from
+that build unless the source says otherwise.
 
 Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
 set by the first stage of the core reset synchronizer, which hangs on an
