@@ -11,9 +11,9 @@ give what the chip must provide around the block and what the hand-off views
 contain.
 
 Limits quoted here are the specification's. Measured figures come from the
-release 1.0 build, which is the build of commit a92f328. Its stages up to
-and including routing were built from commit e4e935d, and its ECO and later
-stages at commit a92f328. Each figure names the report or run that gave it.
+release 1.0 build, a clean build of commit a92f328. Some were read from an
+earlier build of the same stage inputs, whose routed DEF and ECO are
+identical. Each figure names the report or run that gave it.
 
 Outline
 -------

@@ -119,9 +119,20 @@ Overflow and DRC count are given once the design is routed.
      - 9,495
      - 70,379
      - release_1_0.rst
-   * - release 1.0
+   * - ECO by swaps
      - a92f328 (stages before the ECO from e4e935d)
      - ECO by threshold-voltage swaps, whole sign-off run, PASS
+     - +3.1 (sign-off)
+     - 0
+     - +1.3 func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_0.rst
+   * - release 1.0
+     - a92f328, clean clone
+     - every stage, views, whole sign-off run, own checks, PASS
      - +3.1 (sign-off)
      - 0
      - +1.3 func and shift

@@ -69,6 +69,56 @@ that clocks its capturing flop goes to SLVT.
 Runs
 ----
 
+Release 1.0 is a clean clone of commit a92f328 with an empty ``build/``,
+which ran ``make signoff NUM_CORES=8`` from 21:39:43 to 23:30:50 beside
+other runs on the same machine. Before its sign-off step the clone took the
+commits up to 0dfb3bc, which change only documents, runs/signoff.csv and
+signoff/pending. Its routed DEF and its ECO swaps are identical to those of
+the earlier build below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Result
+   * - synthesis, floorplan, grid, scan swap
+     - 3 min
+     - 68,218 cells, utilization 51.98% against the fixed outline
+   * - global and detailed placement, repair
+     - 10 min
+     - 66,667 cells, setup +2.2 ps, hold +9.2 ps (placement parasitics)
+   * - clock tree and repair
+     - 6 min
+     - 70,253 cells, setup +2.8 ps, hold +2.4 ps
+   * - global and detailed routing, fill
+     - 59 min
+     - 0 overflow, 0 violations; extracted setup -12.6 ps (TNS -89.2), hold
+       -0.1 ps
+   * - ECO
+     - 4 min
+     - 13 swaps, setup +3.1 ps, hold +1.3 ps (extracted)
+   * - GDS, picture, views with read-back
+     - 7 min
+     - every view read back
+   * - ``signoff run signoff/ssbs.toml``
+     - 10 min
+     - ``SIGNOFF PASS ssbs: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+   * - own checks
+     - 12 min
+     - targets, clocks, four-state, scan shift (12 of 12 chains) and bad
+       inputs (every case fails as expected) pass; ``6 passed, 0 failed``
+
+In the project's checkout, on that build, ``signoff run signoff/ssbs.toml
+--release`` ended::
+
+    SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The build before it
+~~~~~~~~~~~~~~~~~~~
+
+
 A clean clone of commit e4e935d, with ``build/`` a new empty folder, ran
 ``make signoff NUM_CORES=8``. It built every stage through detailed routing
 and stopped in the ECO stage on DRT-1231. The ECO was then rewritten twice

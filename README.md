@@ -19,18 +19,20 @@ from the final DEF.
 
 ## Status
 
-Release 1.0 is signed off. A clean clone of commit e4e935d with an empty
-`build/` built every stage from synthesis through detailed routing, and
-`make signoff` at commit a92f328, whose inputs to those stages are the same,
-redid the ECO stage and ran GDS, views, `signoff run signoff/ssbs.toml` and
-the project's own checks (runs/release_1_0.rst). Its sign-off run failed
-only the record check, because runs/signoff.csv still held the figures of
-5a29758. In the project's checkout, on that build, `signoff run
-signoff/ssbs.toml --record` renewed the record and ended `SIGNOFF PASS ssbs:
-28 passed`, and `--release` ended `SIGNOFF PASS ssbs: 29 passed`. Every own
-check of `make signoff` passed: targets, clocks, four-state, scan shift and
-bad inputs. The RTL is that of commit 1fd513d. The figures below come from
-that build unless the source says otherwise.
+Release 1.0 is signed off. A clean clone of commit a92f328 with an empty
+`build/` ran `make signoff` at 8 threads in 1 h 51 min: every stage from
+synthesis to the ECO, GDS, the hand-off views with their read-back,
+`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 28 passed`,
+and the project's own checks (targets, clocks, four-state, scan shift, bad
+inputs), which all passed (runs/release_1_0.rst). Before its sign-off step
+the clone took the commits up to 0dfb3bc, which change only documents,
+runs/signoff.csv and signoff/pending. In the project's checkout, on that
+build, `signoff run signoff/ssbs.toml --release` ended `SIGNOFF PASS ssbs: 29 passed`. An
+earlier build of the same stage inputs (stages before the ECO from commit
+e4e935d) gave the same routed DEF and the same ECO swaps, and its runs with
+`--record` and `--release` ended `SIGNOFF PASS ssbs: 28 passed` and
+`29 passed`. The RTL is that of commit 1fd513d. The figures below come from
+the release build unless the source says otherwise.
 
 Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
 set by the first stage of the core reset synchronizer, which hangs on an
