@@ -187,12 +187,19 @@ targets:
 	CHECK_DB=$(TARGETS_DB) CHECK_MODE=func $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
 	  -log $(RUN)/logs/targets.log scripts/check_targets.tcl
 
-# Each corner's parasitics and timing model come from a session of their own, and the
-# constraints need both SPEF files, the model the func constraints.
+# Each corner's parasitics and each timing model come from a session of their own. The
+# constraints need both SPEF files. Each model is written in its mode and corner from
+# derated copies of the corner's views and compared arc by arc with the block's timing.
 VIEW_DB ?= $(RUN)/eco.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
+VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads 2 -no_init -exit
 STA ?= sta
 READ_VIEW = VIEW_DIR=$(abspath $(RUN))/views sh scripts/run_view_read.sh
+MODELS := func:SS func:FF shift:SS shift:FF
+# runs its argument once for each model, side by side, with mode, corner and suffix set
+EACH_MODEL = status=0; pids=""; for model in $(MODELS); do mode=$${model%:*}; corner=$${model\#*:}; \
+  suffix=$$(echo $$corner | tr A-Z a-z); { $(1); } & pids="$$pids $$!"; done; \
+  for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 views: $(VIEW_DB)
 	@mkdir -p $(RUN)/logs
 	VIEW_STEP=netlist $(VIEW) -log $(RUN)/logs/views_netlist.log flow/views.tcl
@@ -200,21 +207,32 @@ views: $(VIEW_DB)
 	VIEW_STEP=parasitics VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_parasitics_ff.log flow/views.tcl
 	VIEW_STEP=constraints VIEW_MODE=func $(VIEW) -log $(RUN)/logs/views_func.log flow/views.tcl
 	VIEW_STEP=constraints VIEW_MODE=shift $(VIEW) -log $(RUN)/logs/views_shift.log flow/views.tcl
-	VIEW_STEP=model VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_model_ss.log flow/views.tcl
-	VIEW_STEP=model VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_model_ff.log flow/views.tcl
+	VIEW_STEP=derated VIEW_CORNER=SS $(VIEW) -log $(RUN)/logs/views_derated_ss.log flow/views.tcl
+	VIEW_STEP=derated VIEW_CORNER=FF $(VIEW) -log $(RUN)/logs/views_derated_ff.log flow/views.tcl
+	@$(call EACH_MODEL,VIEW_STEP=model_constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_SHARED) \
+	  -log $(RUN)/logs/views_model_sdc_$${mode}_$$suffix.log flow/views.tcl > /dev/null)
+	@$(call EACH_MODEL,VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_SHARED) \
+	  -log $(RUN)/logs/views_model_$${mode}_$$suffix.log flow/views.tcl > /dev/null)
 	@test $(RUN)/final.gds -nt $(VIEW_DB) || { echo "$(RUN)/final.gds is missing or older than $(VIEW_DB)"; exit 1; }
 	cp $(RUN)/final.gds $(RUN)/views/$(DESIGN).gds
 	@echo "read-back of every view"
 	$(READ_VIEW) $(RUN)/logs/views_read_gds.log $(KLAYOUT) -zz -rd gds_file=$(RUN)/views/$(DESIGN).gds \
 	  -rd lef_file=$(RUN)/views/$(DESIGN).lef -rd design=$(DESIGN) -r scripts/read_gds.py
 	$(READ_VIEW) $(RUN)/logs/views_read_lef.log $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/read_lef.tcl
-	VIEW_CORNER=SS VIEW_MODE=model VIEW_PORTS=$(RUN)/logs/views_ports_ss.txt \
-	  $(READ_VIEW) $(RUN)/logs/views_read_ss.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
-	VIEW_CORNER=FF VIEW_MODE=func $(READ_VIEW) $(RUN)/logs/views_read_ff.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
-	VIEW_CORNER=SS VIEW_MODE=shift $(READ_VIEW) $(RUN)/logs/views_read_shift.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl
-	$(READ_VIEW) $(RUN)/logs/views_compare_ss.log $(PYTHON_EXE) scripts/compare_model.py $(RUN)/views/$(DESIGN)_ss.lib \
-	  $(RUN)/logs/views_ports_ss.txt $(RUN)/views/$(DESIGN)_model.sdc $(RUN)/views/$(DESIGN)_ss_model_check.rpt
-	@cd $(RUN)/views && ls -lL | awk 'NR > 1 {printf "%-28s %12d bytes\n", $$9, $$5}'
+	@$(call EACH_MODEL,VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	  $(READ_VIEW) $(RUN)/logs/views_read_$${mode}_$$suffix.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl)
+	@echo "block timing at every model arc"
+	@$(call EACH_MODEL,VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ARCS=$(RUN)/logs/views_arcs_$${mode}_$$suffix.txt \
+	  VIEW_VERDICT="block arcs written" $(READ_VIEW) $(RUN)/logs/views_arcs_$${mode}_$$suffix.log \
+	  $(STA) -no_init -no_splash -exit scripts/model_arcs.tcl > /dev/null)
+	@status=0; for model in $(MODELS); do mode=$${model%:*}; suffix=$$(echo $${model#*:} | tr A-Z a-z); \
+	  name=$(DESIGN)_$${mode}_$$suffix; \
+	  $(PYTHON_EXE) scripts/compare_model.py $(RUN)/views/$$name.lib $(RUN)/logs/views_arcs_$${mode}_$$suffix.txt \
+	    $(RUN)/views/$${name}_model.sdc $(RUN)/views/$${name}_model_check.rpt > $(RUN)/logs/views_compare_$${mode}_$$suffix.log 2>&1 \
+	    || status=1; \
+	  tail -1 $(RUN)/logs/views_compare_$${mode}_$$suffix.log | sed "s/^/$$name: /"; \
+	done; exit $$status
+	@cd $(RUN)/views && ls -lL | awk 'NR > 1 {printf "%-32s %12d bytes\n", $$9, $$5}'
 
 # scan shift through every chain of the hand-off netlist
 BREAK_CHAIN ?=

@@ -5,26 +5,72 @@ set step $::env(VIEW_STEP)
 set views $run/views
 file mkdir $views
 set_thread_count $::env(NUM_CORES)
+set macros {fakeram_256x128 fakeram_256x64}
+
+proc corner_libraries {view} {
+  global platform macros
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${view}_nldm_2*.lib*]]
+  }
+  foreach macro $macros {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+# derated copies of a corner's views
+# write_timing_model sets every derate of the SDC aside while it writes (the model is
+# the same with a late derate of 1.05 or 2.0), so the models are written from copies
+# that carry them: cell delays and wire resistance scaled by the late derates for max
+# and by the early ones for min, and the SRAMs by their own.
+if {$step eq "derated"} {
+  set corner $::env(VIEW_CORNER)
+  set copies $run/views_derated/[string tolower $corner]
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set script [file join [file dirname [file normalize [info script]]] derate_views.py]
+
+  set input [open [file join [file dirname [info script]] .. constraints ssbs_boundary.sdc]]
+  set derates {}
+  foreach line [split [read $input] \n] {
+    if {[regexp {^set_timing_derate -(early|late) ([\d.]+) -(cell|net)_delay\s*(\[get_lib_cells \*/fakeram_\*\])?\s*$} \
+        $line -> side factor kind sram]} {
+      dict set derates $side,[expr {$sram eq "" ? $kind : "sram"}] $factor
+    }
+  }
+  close $input
+  if {[dict size $derates] != 6} {
+    error "ssbs_boundary.sdc gives derates {$derates}, not early and late for cells, nets and SRAMs"
+  }
+
+  # The early copies take library names of their own, so that both can be loaded.
+  foreach {side name} {late {} early _early} {
+    file delete -force $copies/$side
+    file mkdir $copies/$side
+    foreach file [corner_libraries $corner] {
+      set factor [dict get $derates $side,[expr {[string match *fakeram* $file] ? "sram" : "cell"}]]
+      set target $copies/$side/[file rootname [file tail [string map {.gz {}} $file]]].lib
+      exec $python $script liberty $factor $file $target {*}$name
+    }
+    exec $python $script spef [dict get $derates $side,net] $views/${design}_[string tolower $corner].spef \
+      $copies/$side/$design.spef
+  }
+  puts "derated copies of the $corner views in $copies: $derates"
+  exit
+}
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macros {fakeram_256x128 fakeram_256x64}
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
 proc read_corner {view args} {
-  global platform macros
-  foreach vt {LVT SLVT} {
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${view}_nldm_2*.lib*]] {
-      read_liberty {*}$args $file
-    }
-  }
-  foreach macro $macros {
-    read_liberty {*}$args $platform/lib/NLDM/$macro.lib
+  foreach file [corner_libraries $view] {
+    read_liberty {*}$args $file
   }
 }
 
@@ -37,6 +83,16 @@ switch $step {
     define_corners slow fast
     read_corner SS -corner slow
     read_corner FF -corner fast
+  }
+  model {
+    set corner $::env(VIEW_CORNER)
+    set suffix [string tolower $corner]
+    set copies $run/views_derated/$suffix
+    foreach {side flag} {late -max early -min} {
+      foreach file [lsort [glob $copies/$side/*.lib]] {
+        read_liberty $flag $file
+      }
+    }
   }
   default {
     set corner $::env(VIEW_CORNER)
@@ -123,33 +179,165 @@ switch $step {
     read_sdc [file join [file dirname [info script]] .. constraints ssbs_$mode.sdc]
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/${design}_$mode.sdc
+  }
 
-    # The timing models are written from func mode without set_driving_cell, because
-    # write_timing_model counts the clock port's driving cell into every arc.
-    if {$mode eq "func"} {
-      set input [open $views/${design}_func.sdc]
-      set output [open $views/${design}_model.sdc w]
-      set dropping 0
-      while {[gets $input line] >= 0} {
-        if {[string match set_driving_cell* $line]} {
-          set dropping 1
-        }
-        if {!$dropping} {
-          puts $output $line
-        }
-        if {![string match {*\\} $line]} {
-          set dropping 0
+  model_constraints {
+    # write_timing_model counts a port's driving cell into every arc, so the model
+    # constraints give each input the transition that the driving cell gives it here.
+    set mode $::env(VIEW_MODE)
+    read_spef $views/${design}_$suffix.spef
+    read_sdc $views/${design}_$mode.sdc
+    set transitions {}
+    foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+      foreach edge {rise fall} {
+        foreach delay {max min} {
+          set slew [get_property [get_ports $port] slew_${delay}_$edge]
+          lappend transitions [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $edge $delay $slew $port]
         }
       }
-      close $input
-      close $output
     }
+
+    set input [open $views/${design}_$mode.sdc]
+    set output [open $views/${design}_${mode}_${suffix}_model.sdc w]
+    set dropping 0
+    while {[gets $input line] >= 0} {
+      if {[string match set_driving_cell* $line]} {
+        set dropping 1
+      }
+      if {!$dropping} {
+        puts $output $line
+      }
+      if {![string match {*\\} $line]} {
+        set dropping 0
+      }
+    }
+    close $input
+    puts $output [join $transitions \n]
+
+    # OpenSTA passes no rising edge through an ICG cell whose SE or ENA is held at 1,
+    # which leaves every gated register unclocked in shift mode. The gates' SE pins are
+    # therefore held at 0 against the propagated 1, and their ENA pins lose their
+    # checks, so that each gate passes the clock as it does in shift mode.
+    if {$mode eq "shift"} {
+      set gates [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {get_full_name $cell}]]
+      if {![llength $gates]} {
+        error "no clock gates in $design"
+      }
+      puts $output "set_case_analysis 0 \[get_pins {[lmap gate $gates {string cat $gate /SE}]}\]"
+      puts $output "set_false_path -to \[get_pins {[lmap gate $gates {string cat $gate /ENA}]}\]"
+    }
+    close $output
   }
 
   model {
-    read_spef $views/${design}_$suffix.spef
-    read_sdc $views/${design}_model.sdc
+    set mode $::env(VIEW_MODE)
+    set library ${design}_${mode}_$suffix
+    set model $views/$library.lib
+    read_spef -max $copies/late/$design.spef
+    read_spef -min $copies/early/$design.spef
+    # shift mode holds the clock gates' SE pins against scan_en (see model_constraints)
+    suppress_msg 1521
+    read_sdc $views/${design}_${mode}_${suffix}_model.sdc
+    # the copies carry the derates
+    unset_timing_derate
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
+    write_timing_model -library_name $library -cell_name $design $model
+
+    # minimum clock-to-output
+    # write_timing_model gives each output its maximum delay only, which a chip would
+    # also take as the minimum. A second rising_edge arc holds the minimum, so that
+    # max analysis takes the larger and min analysis the smaller of the two.
+    set input [open $model]
+    set lines [split [read $input] \n]
+    close $input
+    set outputs {}
+    set tables {}
+    set arc ""
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set arc ""
+      } elseif {[regexp {^      timing\(\)} $line]} {
+        set arc ""
+        set related ""
+      } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+      } elseif {[regexp {timing_type\s*:\s*rising_edge\s*;} $line]} {
+        if {[dict exists $outputs $pin]} {
+          error "$model: $pin has more than one clock-to-output arc"
+        }
+        dict set outputs $pin $related
+        set arc rising_edge
+      } elseif {$arc eq "rising_edge" && [regexp {^\s*cell_rise\((\w+)\)} $line -> template]} {
+        set arc table
+      } elseif {$arc eq "table" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+        dict set tables $pin [list $template [split [string map {" " ""} $index] ,]]
+        set arc ""
+      }
+    }
+    set loads {}
+    dict for {pin table} $tables {
+      lappend loads {*}[lindex $table 1]
+    }
+    set loads [lsort -real -unique $loads]
+    if {![dict size $outputs] || [dict size $tables] != [dict size $outputs]} {
+      error "$model: [dict size $outputs] clock-to-output arcs, [dict size $tables] with a load table"
+    }
+
+    set minimum {}
+    set unchecked {}
+    foreach load $loads {
+      set_load -pin_load $load [all_outputs]
+      dict for {pin clock} $outputs {
+        foreach edge {rise fall} {
+          set end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min] 0]
+          if {$end eq "" || [$end is_unconstrained]} {
+            # no hold check on this output in this mode, so the shortest delay possible
+            dict lappend minimum $pin,$edge 0.0
+            dict set unchecked $pin 1
+          } else {
+            dict lappend minimum $pin,$edge [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
+          }
+        }
+        foreach edge {rise fall} {
+          dict lappend minimum $pin,${edge}_transition [format %.5f [get_property [get_ports $pin] slew_min_$edge]]
+        }
+      }
+    }
+
+    set output [open $model w]
+    set pin ""
+    set arc ""
+    foreach line $lines {
+      puts $output $line
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      } elseif {[regexp {^      timing\(\)} $line]} {
+        set arc ""
+      } elseif {[regexp {timing_type\s*:\s*rising_edge\s*;} $line]} {
+        set arc rising_edge
+      } elseif {$arc eq "rising_edge" && $line eq "      \}"} {
+        lassign [dict get $tables $pin] template index
+        puts $output "      timing() \{"
+        puts $output "        related_pin : \"[dict get $outputs $pin]\";"
+        puts $output "        timing_type : rising_edge;"
+        foreach {table key} {cell_rise rise rise_transition rise_transition cell_fall fall fall_transition fall_transition} {
+          set row {}
+          foreach value [dict get $minimum $pin,$key] load $loads {
+            if {$load in $index} {
+              lappend row $value
+            }
+          }
+          puts $output "        $table\($template\) \{"
+          puts $output "          index_1(\"[join $index {, }]\");"
+          puts $output "          values(\"[join $row ,]\");"
+          puts $output "        \}"
+        }
+        puts $output "      \}"
+        set arc ""
+      }
+    }
+    close $output
+    puts "$model: minimum clock-to-output arcs on [dict size $outputs] outputs"
+    if {[dict size $unchecked]} {
+      puts "minimum arcs of 0 ps, no hold check in $mode: [dict keys $unchecked]"
+    }
   }
 }

@@ -4,13 +4,15 @@
 
 log=$1
 shift
+verdict=${VIEW_VERDICT:-read back passed}
 status=0
 timeout 1800 "$@" > "$log" 2>&1 || status=$?
 problems=$(grep -Ei '^\[?(warning|error)' "$log" | head -5)
-if [ $status -ne 0 ] || [ -n "$problems" ] || ! grep -qx 'read back passed' "$log"; then
+if [ $status -ne 0 ] || [ -n "$problems" ] || ! grep -qxF "$verdict" "$log"; then
   echo "view read-back failed, exit $status, see $log"
   [ -n "$problems" ] && echo "$problems"
   tail -5 "$log"
   exit 1
 fi
-grep -Ev '^(read back passed|OpenROAD|Features|This program|Components|\[INFO)' "$log"
+grep -Fvx "$verdict" "$log" | grep -Ev '^(OpenROAD|Features|This program|Components|\[INFO)'
+exit 0

@@ -312,6 +312,34 @@ else
 fi
 end_case views_lef_truncated
 
+# timing model with one arc made 5 ps optimistic
+# The unedited model must pass the same comparison, so the catch is the edited arc alone.
+compare_model() {
+  "${PYTHON_EXE:-python3}" "$root/scripts/compare_model.py" "$1" "$input/logs/views_arcs_func_ss.txt" \
+    "$input/views/ssbs_func_ss_model.sdc" "$folder/$2.rpt" > "$folder/$2.log" 2>&1
+}
+
+start_case views_model_optimistic
+arc='s_axis_re_tdata[0] hold clk rise'
+if [ ! -s "$input/views/ssbs_func_ss.lib" ] || [ ! -s "$input/logs/views_arcs_func_ss.txt" ]; then
+  miss views_model_optimistic "no ssbs_func_ss.lib or its block arcs under $input"
+elif ! compare_model "$input/views/ssbs_func_ss.lib" unedited; then
+  miss views_model_optimistic "the unedited model fails too, see $folder/unedited.log"
+elif ! "${PYTHON_EXE:-python3}" "$here/break_model.py" "$input/views/ssbs_func_ss.lib" "$folder/ssbs_func_ss.lib" \
+    's_axis_re_tdata[0]' hold_rising rise_constraint -5 > "$folder/prepare.log" 2>&1; then
+  miss views_model_optimistic "the edit failed, see $folder/prepare.log"
+else
+  sed -n 's/^edited /  edit: /p' "$folder/prepare.log"
+  if compare_model "$folder/ssbs_func_ss.lib" edited; then
+    miss views_model_optimistic "the comparison passed"
+  elif [ "$(grep -c '^FAIL ' "$folder/edited.log")" -ne 1 ] || ! grep -qF "FAIL $arc:" "$folder/edited.log"; then
+    miss views_model_optimistic "not the edited arc alone: $(grep '^FAIL ' "$folder/edited.log" | head -3 | tr '\n' ' ')"
+  else
+    catch views_model_optimistic "$(grep '^FAIL ' "$folder/edited.log")"
+  fi
+fi
+end_case views_model_optimistic
+
 printf '\n%-30s %5s%s\n' case seconds "$times"
 if [ $missed -ne 0 ]; then
   echo "$missed cases did not fail"
