@@ -13,7 +13,10 @@ contain.
 Limits quoted here are the specification's. Measured figures come from the
 release 1.0 build, a clean build of commit a92f328. Some were read from an
 earlier build of the same stage inputs, whose routed DEF and ECO are
-identical. Each figure names the report or run that gave it.
+identical. The timing models and their comparison with the block come from
+the release 1.1 build, which has the same layout as release 1.0 and differs
+from it only in the Liberty models (runs/release_1_1.rst). Each figure names
+the report or run that gave it.
 
 Outline
 -------
@@ -402,7 +405,9 @@ an APB access is in progress.
 
 Each clock has a tree of its own, built from its pin on the north edge. The
 arrivals below come from the sign-off run of the release 1.0 build, and the
-Liberty figures from its models ``ssbs_ss.lib`` and ``ssbs_ff.lib``:
+Liberty figures from the func models of the release 1.1 build,
+``ssbs_func_ss.lib`` and ``ssbs_func_ff.lib``. The shift models give the same
+clock tree paths.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +418,12 @@ Liberty figures from its models ``ssbs_ss.lib`` and ``ssbs_ff.lib``:
    * - Mean clock arrival at the registers, SS / TT / FF
      - 299.2 / 221.3 / 176.9 ps
      - 197.3 / 146.7 / 118.5 ps
-   * - Clock tree path in the SS Liberty model, min / max
-     - 184.1 / 329.3 ps
-     - 153.0 / 215.8 ps
-   * - Clock tree path in the FF Liberty model, min / max
-     - 114.5 / 190.5 ps
-     - 99.7 / 122.6 ps
+   * - Clock tree path in the SS Liberty model, min / max (rising edge)
+     - 184.7 / 333.3 ps
+     - 154.6 / 208.8 ps
+   * - Clock tree path in the FF Liberty model, min / max (rising edge)
+     - 112.3 / 198.6 ps
+     - 98.0 / 128.5 ps
    * - Pin capacitance, SS / FF model
      - 9.62 / 10.08 fF
      - 8.43 / 8.89 fF
@@ -560,7 +565,7 @@ block's registers, not at the clock pin. The interface constraints call
 clock together with ``-reference_pin`` of the register clock pin nearest the
 mean arrival at every corner. Before the tree is built the budgets refer to
 the ideal clock. The hand-off SDC files of the release 1.0 build carry the
-chosen pins as follows, and ``ssbs_model.sdc`` uses those of ``func``:
+chosen pins as follows, and the model constraints use those of their mode:
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +591,13 @@ same clock edge as the block's registers. The chip's clock tree must balance
 them against the block's insertion delay, which the Liberty models give as
 their clock tree paths. Any imbalance comes out of the external budget for
 setup and out of the hold margin for hold. Measured from the clock pin, the
-Liberty models of the release 1.0 build ask for hold times of up to
-197.4 ps at SS and 119.6 ps at FF on the ``clk`` inputs (both at
-``m_axis_llr_tready``, and up to 182.0 ps and 118.4 ps on the others), and
-up to 110.9 ps at SS and 73.7 ps at FF on the APB inputs.
+func models of the release 1.1 build ask for hold times of up to 224.7 ps at
+SS (``m_axis_llr_tready``) and 142.8 ps at FF (``crc_valid``) on the ``clk``
+inputs, and up to 137.3 ps at SS and 92.6 ps at FF on the APB inputs
+(``apb_pwdata[19]``). In the shift models ``scan_in`` asks for up to 242.1 ps
+at SS and 146.4 ps at FF. The models carry the block's 5% derates (see
+"Liberty model accuracy"), so chip timing must not derate the block's arcs
+again.
 
 In the sign-off run of the release 1.0 build the worst output setup slack
 was +78.2 ps (``crc_ready``, func, SS) and the worst output hold slack
@@ -733,10 +741,11 @@ the macros is partly assumed ("Llanfyllin-SSBS specification", section
 
    * - View or figure
      - Rests on
-   * - Liberty models ``ssbs_ss.lib`` and ``ssbs_ff.lib``
+   * - Liberty models ``ssbs_func_ss.lib``, ``ssbs_func_ff.lib``,
+       ``ssbs_shift_ss.lib`` and ``ssbs_shift_ff.lib``
      - the typical SRAM Liberty, used at SS and FF with its derate
-   * - Constraints ``ssbs_func.sdc``, ``ssbs_shift.sdc`` and
-       ``ssbs_model.sdc``
+   * - Constraints ``ssbs_func.sdc``, ``ssbs_shift.sdc`` and the four model
+       constraints
      - the derate on the ``fakeram_*`` cells, which belongs to the typical
        view and must go when corner views of the real memories replace it
    * - Sign-off slack on any path to or from an SRAM pin
@@ -758,8 +767,8 @@ database (``build/ssbs/eco.odb`` unless ``VIEW_DB`` names another) and copies
 the GDS there, which must be newer than that database. It then reads the
 views back (the GDS in KLayout, the LEF in OpenROAD, the netlist with the
 SPEF, SDC and Liberty files in OpenSTA) and fails on any warning. It also
-checks the SS Liberty model against the block (see "Liberty model
-accuracy").
+compares every arc of the four Liberty models with the block's own timing and
+fails on an optimistic one (see "Liberty model accuracy").
 
 ``make signoff`` builds all stages to the GDS (``make final``), runs
 ``make views``, and then runs ``signoff run signoff/ssbs.toml`` and the
@@ -795,16 +804,21 @@ project's own checks of the final database.
      - ``make views``
      - constraints of the two modes, with propagated clocks and the
        reference pins written out
-   * - Model SDC
-     - ``views/ssbs_model.sdc``
-     - ``make views``
-     - the ``func`` constraints without the driving cell, from which the
-       Liberty models are written
    * - Liberty
-     - ``views/ssbs_ss.lib``, ``views/ssbs_ff.lib``
+     - ``views/ssbs_func_ss.lib``, ``views/ssbs_func_ff.lib``,
+       ``views/ssbs_shift_ss.lib``, ``views/ssbs_shift_ff.lib``
      - ``make views``
-     - timing models of the ``func`` mode at SS (0.63 V, 100 °C) and FF
-       (0.77 V, 0 °C)
+     - timing models of the ``func`` and ``shift`` modes at SS (0.63 V,
+       100 °C) and FF (0.77 V, 0 °C), library names as the file names
+   * - Model SDC
+     - ``views/ssbs_<mode>_<corner>_model.sdc``
+     - ``make views``
+     - the mode's constraints with each driving cell replaced by its
+       transition, from which the model of that mode and corner is written
+   * - Model comparison
+     - ``views/ssbs_<mode>_<corner>_model_check.rpt``
+     - ``make views``
+     - every arc of the model against the block's own timing
    * - Scan DEF
      - ``views/ssbs.scandef``
      - ``make place``, copied by ``make views``
@@ -819,85 +833,254 @@ project's own checks of the final database.
      - layout with the SRAM macros as empty cells
 
 Files are under ``build/ssbs``. Both SPEF files come from one extraction with
-the kit's rules, and they differ only in their date. The Liberty models are
-written without a driving cell on the inputs, so that the chip's drivers
-apply, and model the ``func`` mode only. The shift mode can be timed at the
-chip level with the netlist, the SPEF and ``ssbs_shift.sdc``. The sign-off run
+the kit's rules, and they differ only in their date. The chip closes its
+functional paths against the func models and its scan paths against the
+shift models, or times the block flat with the netlist, the SPEF and the
+mode's SDC. The sign-off run
 writes separate exports of the final database under ``build/signoff/ssbs``,
 which it analyses. The hand-off set is the one in ``build/ssbs/views``.
 
 Liberty model accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` compares the SS Liberty model port by port with the timing of
-the netlist it was written from and writes the result to
-``views/ssbs_ss_model_check.rpt``. Each row gives the worst bit of a bus.
-The setup values are the Liberty setup constraint against the data delay
-from the port less the capture clock latency plus the library setup time.
-The clock-to-output values are the Liberty delay at the port load against
-the data arrival at the port from the launch edge. Neither includes the
-clock uncertainty. In the release 1.0 build the report gives:
+Each model is written by ``write_timing_model`` in an OpenROAD session of its
+own, from the final database, the SPEF of its corner and its model SDC. The
+model SDC is the mode's own with each input's driving cell replaced by the
+transition that the cell gives at the pin, because ``write_timing_model``
+counts a driving cell's delay into every arc. The models therefore assume the
+specification's drivers for their input slews and count every delay from the
+block's pins. Setup and hold are single values, so a chip whose drivers give
+other slews sees the block's first stage a little faster or slower than the
+model says.
+
+``write_timing_model`` sets the SDC's derates aside while it writes. With
+the model constraints of release 1.0, a late derate of 1.05, one of 2.0 and
+no derate at all gave identical models, while in the same session the slack
+of one input path moved from +302.5 ps to -116.5 ps (runs/release_1_1.rst).
+The release 1.0 models were therefore about 5% optimistic. Because the tool
+does not carry the derates, each model is written from derated copies of its
+corner's views, which ``make views`` writes under ``build/ssbs/views_derated``:
+every ``cell_rise`` and ``cell_fall`` table of the kit and SRAM Liberty scaled
+by the late derate (1.05, SRAMs 1.10) for max analysis and by the early one
+(0.95, SRAMs 0.90) for min analysis, and every resistance of the SPEF scaled by
+1.05 and 0.95 in place of the net derate. The model session reads the late
+copies with ``-max`` and the early ones with ``-min`` and removes the derates
+from the SDC. Scaling the resistance also slows the slew at the far end of a
+net a little, which a net derate does not do.
+
+``write_timing_model`` gives each output one ``rising_edge`` arc with the
+maximum delay, which a chip would also take for the minimum. Each model
+therefore has a second ``rising_edge`` arc on every output with the minimum
+delay and transition at each load of the table, taken from the same session.
+Max analysis takes the larger of the two arcs and min analysis the smaller.
+The scan outputs have no hold check in the ``func`` mode, so their minimum
+arcs in the func models are 0 ps.
+
+In the ``shift`` mode OpenSTA passes no rising edge through a clock gate
+whose SE pin is held at 1, which leaves every gated register unclocked. The
+shift model SDC holds the SE pins of the 23 clock gates at 0 against the
+propagated 1 of ``scan_en`` and removes the checks at their ENA pins, so that
+every gate passes the clock as it does in shift.
+
+``make views`` compares every arc of each model with the block's own timing
+in the same mode and corner, in an OpenSTA session of its own on the hand-off
+netlist, the SPEF and the model SDC, with the kit's Liberty as delivered and
+the specification's derates. The arcs are setup and hold at every input, the
+maximum and minimum clock-to-output at every output at the SDC's load of
+10 fF, and the minimum and maximum clock tree path over every register and
+SRAM clock pin. An arc fails when the model is optimistic by more than 1 ps
+or 1% of the block's value, whichever is larger, that is when it asks for
+less setup or hold, or gives a shorter maximum or a longer minimum delay.
+``make views`` then fails. The reports are
+``views/ssbs_<mode>_<corner>_model_check.rpt``.
+
+In the release 1.1 build all four models pass (980 arcs in each func model,
+1,028 in each shift model). The table gives the worst optimism of each kind
+of arc by port group, in ps. A negative value means that the model is
+pessimistic at every arc of the row.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Check
-     - Clock
-     - Bits
-     - Liberty (ps)
-     - Block (ps)
-     - Difference (ps)
-   * - ``s_axis_re_tdata``
+   * - Ports
+     - Arc
+     - Arcs
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - RE input
      - setup
-     - ``clk``
-     - 48
-     - -121.8
-     - -102.6
-     - -19.3
-   * - ``crc_data``
+     - 112
+     - -0.3
+     - -0.1
+     - -0.3
+     - -0.1
+   * - RE input
+     - hold
+     - 112
+     - -0.4
+     - -0.2
+     - -0.4
+     - -0.2
+   * - RE input
+     - max clock to output
+     - 2
+     - +0.2
+     - +0.3
+     - +0.2
+     - +0.3
+   * - RE input
+     - min clock to output
+     - 2
+     - -1.3
+     - -1.1
+     - -1.3
+     - -1.1
+   * - decoder
      - setup
-     - ``clk``
-     - 6
-     - -128.4
-     - -108.3
-     - -20.0
-   * - ``apb_pwdata``
+     - 16
+     - -0.5
+     - -0.3
+     - -0.5
+     - -0.3
+   * - decoder
+     - hold
+     - 16
+     - -0.4
+     - -0.2
+     - -0.4
+     - -0.2
+   * - decoder
+     - max clock to output
+     - 150
+     - +0.4
+     - +0.5
+     - +0.4
+     - +0.5
+   * - decoder
+     - min clock to output
+     - 150
+     - -1.1
+     - -0.8
+     - -1.1
+     - -0.8
+   * - status
+     - max clock to output
+     - 12
+     - +0.7
+     - +0.6
+     - +0.7
+     - +0.6
+   * - status
+     - min clock to output
+     - 12
+     - -1.1
+     - -0.8
+     - -1.1
+     - -0.8
+   * - interrupt
+     - max clock to output
+     - 2
+     - +0.7
+     - +0.4
+     - +0.7
+     - +0.4
+   * - interrupt
+     - min clock to output
+     - 2
+     - -1.0
+     - -0.8
+     - -1.0
+     - -0.8
+   * - APB
      - setup
-     - ``pclk``
-     - 32
-     - -64.2
-     - -51.6
-     - -12.6
-   * - ``m_axis_llr_tdata``
-     - clock to output
-     - ``clk``
-     - 64
-     - 454.1
-     - 477.8
-     - -23.7
-   * - ``crc_ready``
-     - clock to output
-     - ``clk``
-     - 1
-     - 453.1
-     - 476.7
-     - -23.6
-   * - ``apb_prdata``
-     - clock to output
-     - ``pclk``
-     - 32
-     - 904.0
-     - 950.1
-     - -46.0
+     - 98
+     - -0.1
+     - -0.1
+     - -0.1
+     - -0.1
+   * - APB
+     - hold
+     - 98
+     - -0.1
+     - -0.2
+     - -0.1
+     - -0.2
+   * - APB
+     - max clock to output
+     - 68
+     - +2.6
+     - +1.9
+     - +2.6
+     - +1.9
+   * - APB
+     - min clock to output
+     - 68
+     - -0.9
+     - -0.6
+     - -0.9
+     - -0.6
+   * - scan
+     - setup
+     - 24
+     - -0.1
+     - 0.0
+     - -0.1
+     - 0.0
+   * - scan
+     - hold
+     - 24
+     -
+     -
+     - -0.3
+     - -0.1
+   * - scan
+     - max clock to output
+     - 24
+     - -275.8
+     - -165.1
+     - +0.9
+     - +0.8
+   * - scan
+     - min clock to output
+     - 24
+     -
+     -
+     - -1.1
+     - -0.7
+   * - resets
+     - setup
+     - 4
+     - -0.1
+     - 0.0
+     - -0.1
+     - 0.0
+   * - clocks
+     - max clock tree
+     - 4
+     - -0.2
+     - -0.3
+     - -0.2
+     - -0.3
+   * - clocks
+     - min clock tree
+     - 4
+     - +0.1
+     - 0.0
+     - +0.1
+     - 0.0
 
-The difference is the Liberty value less the block's. The SS model is
-therefore optimistic at every compared port. It asks for 12.6 ps to 20.0 ps
-less setup time than the block needs and gives output delays 23.6 ps to
-46.0 ps shorter than the block's. The differences are nearly the same on
-every bit of a bus (within 2 ps on the inputs). Their cause has not been
-found, and the FF model was not compared. Until the models are corrected,
-chip timing with ``ssbs_ss.lib`` must allow at least these differences as
-margin, or time the block from the netlist, the SPEF and
-``ssbs_func.sdc``. The ten ``crc_data`` bits that the logic does not read
-have no setup check in either the block or the model.
+The func models give the scan outputs the delay from the clock pin, while the
+block bounds those outputs with ``set_max_delay -ignore_clock_latency`` and
+measures them from the flop, so those rows are pessimistic by the clock tree
+path. ``rst_n``, ``presetn`` and, in the func mode, ``scan_in`` have no hold
+check in the block and no hold arc in the models. The ten ``crc_data`` bits
+that the logic does not read have no check in either.
+
+The release 1.0 models (``func`` only) were optimistic in every kind of arc
+but the minimum clock tree path at SS. At SS they asked for up to 15.2 ps less
+setup and 29.7 ps less hold, gave maximum delays up to 57.1 ps short, and
+gave ``apb_prdata`` a minimum delay 563 ps long, because its single arc held
+the maximum delay for the minimum too. runs/release_1_1.rst compares
+them row by row.

@@ -1,0 +1,249 @@
+Release 1.1: timing models
+==========================
+
+Release 1.0 handed off two Liberty models of the func mode, ``ssbs_ss.lib``
+and ``ssbs_ff.lib``. Their port check in ``make views`` compared the SS model
+at setup and maximum clock-to-output only, and found it 12.6 to 46.0 ps
+optimistic, about 5% of each path, without a cause. Release 1.1 changes only
+how the models are written and checked. No stage before the views changes.
+
+Cause
+-----
+
+``write_timing_model`` does not apply ``set_timing_derate``. The model SDC of
+release 1.0 was read into three OpenSTA sessions on the release 1.0 netlist
+and SS SPEF: as written (late derate 1.05), with the late derate set to 2.0,
+and with every ``set_timing_derate`` removed. The three models that
+``write_timing_model`` wrote had the same MD5 sum
+(``e861bce6ed73377ebda3925a0b9dd336``), while ``report_checks`` from
+``s_axis_re_tdata[24]`` in the same sessions gave::
+
+    derates removed   u_ingest/port_data[24]$_DFF_P_/D  1033.35   730.84   302.51 (MET)
+    late 1.05         u_ingest/port_data[24]$_DFF_P_/D  1020.23   751.14   269.10 (MET)
+    late 2.0          u_ingest/port_data[24]$_DFF_P_/D  1020.23  1136.69  -116.45 (VIOLATED)
+
+The model session did read the derates, since the model SDC holds all ten
+``set_timing_derate`` lines of the mode. The tool sets them aside while it
+writes, so every arc missed the specification's 5% (10% on the SRAMs).
+
+Reading the 1.0 models arc by arc showed three more faults:
+
+- Every output had one ``rising_edge`` arc with the maximum delay, so a chip
+  took the maximum delay as the minimum in its hold analysis.
+- The models were written without a driving cell, so every input, the clocks
+  included, had a transition of 0 ps, against 9.5 to 39.5 ps at SS and 5.2 to
+  20.4 ps at FF from the specification's driver. The first buffer after each
+  pin was faster than in the block's own timing.
+- There was no model of the shift mode. Written from the shift mode's own
+  constraints, it has no clock-to-output arc on 86 of the 129 outputs:
+  ``scan_en`` holds the SE pins of the clock gates at 1, and OpenSTA then
+  passes no rising edge through an ICG cell, so every gated register is
+  unclocked.
+
+Fix
+---
+
+``make views`` writes four models, ``ssbs_<mode>_<corner>.lib`` for the func
+and shift modes at SS and FF, each in a session of its own from its corner's
+SPEF (``flow/views.tcl``).
+
+- Model constraints, one per mode and corner: the mode's SDC with each
+  driving cell replaced by the transitions it gives at the pin in that corner.
+  In the shift mode they also hold the clock gates' SE pins at 0 and remove
+  the checks at their ENA pins.
+- Derated copies: every ``cell_rise`` and ``cell_fall`` table of the corner's
+  kit and SRAM Liberty and every SPEF resistance scaled by the late derates
+  and by the early ones (``flow/derate_views.py``). The factors are read from
+  the boundary constraints. The model session loads the late copies for max
+  and the early ones for min and removes the SDC's derates.
+- Minimum clock-to-output: a second ``rising_edge`` arc on every output with
+  the minimum delay and transition at each load of the model's table. The
+  func models give the scan outputs, which have no hold check in that mode,
+  a minimum of 0 ps.
+
+The comparison (``scripts/model_arcs.tcl``, ``scripts/compare_model.py``)
+times the block in an OpenSTA session of its own with the kit's Liberty as
+delivered, the SPEF and the model constraints with the derates. It takes
+setup and hold at every input, the maximum and minimum clock-to-output at
+every output at 10 fF, and the minimum and maximum clock tree path over the
+register and SRAM clock pins, and fails ``make views`` on any arc that is
+optimistic by more than 1 ps or 1%. ``make check-bad-inputs`` makes the hold
+arc of ``s_axis_re_tdata[0]`` in ``ssbs_func_ss.lib`` 5 ps optimistic and
+expects that arc, and only that one, to fail.
+
+Scaling the tables instead, after the tool has written them, cannot give the
+setup and hold arcs right, since their data and clock parts take opposite
+derates. Scaling the resistance stands in for the net derate and also slows
+the slew at the end of each net a little, which a net derate does not do.
+
+Before and after
+----------------
+
+Worst optimism of each kind of arc by port group, in ps, against the block's
+own timing in the same corner. A positive value is optimistic, a negative one
+pessimistic at every arc of the row. The 1.0 columns are the release 1.0
+models (build of a92f328) compared with the same block arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Arcs
+     - 1.0 SS
+     - 1.1 SS
+     - 1.0 FF
+     - 1.1 FF
+   * - RE input
+     - setup
+     - 112
+     - +13.6
+     - -0.3
+     - +9.8
+     - -0.1
+   * - RE input
+     - hold
+     - 112
+     - +29.7
+     - -0.4
+     - +15.8
+     - -0.2
+   * - RE input
+     - max clock to output
+     - 2
+     - +37.5
+     - +0.2
+     - +19.7
+     - +0.3
+   * - RE input
+     - min clock to output
+     - 2
+     - +33.4
+     - -1.3
+     - +20.4
+     - -1.1
+   * - decoder
+     - setup
+     - 16
+     - +15.2
+     - -0.5
+     - +12.4
+     - -0.3
+   * - decoder
+     - hold
+     - 16
+     - +29.2
+     - -0.4
+     - +15.5
+     - -0.2
+   * - decoder
+     - max clock to output
+     - 150
+     - +35.9
+     - +0.4
+     - +18.7
+     - +0.5
+   * - decoder
+     - min clock to output
+     - 150
+     - +31.1
+     - -1.1
+     - +18.3
+     - -0.8
+   * - status
+     - max clock to output
+     - 12
+     - +38.3
+     - +0.7
+     - +19.9
+     - +0.6
+   * - status
+     - min clock to output
+     - 12
+     - +35.4
+     - -1.1
+     - +21.4
+     - -0.8
+   * - interrupt
+     - max clock to output
+     - 2
+     - +26.9
+     - +0.7
+     - +13.6
+     - +0.4
+   * - interrupt
+     - min clock to output
+     - 2
+     - +14.7
+     - -1.0
+     - +9.5
+     - -0.8
+   * - APB
+     - setup
+     - 98
+     - +6.8
+     - -0.1
+     - +5.6
+     - -0.1
+   * - APB
+     - hold
+     - 98
+     - +20.7
+     - -0.1
+     - +10.6
+     - -0.2
+   * - APB
+     - max clock to output
+     - 68
+     - +57.1
+     - +2.6
+     - +32.0
+     - +1.9
+   * - APB
+     - min clock to output
+     - 68
+     - +563.1
+     - -0.9
+     - +344.2
+     - -0.6
+   * - scan
+     - setup
+     - 24
+     - +12.7
+     - -0.1
+     - +9.3
+     - 0.0
+   * - scan
+     - max clock to output
+     - 24
+     - -243.7
+     - -275.8
+     - -149.3
+     - -165.1
+   * - resets
+     - setup
+     - 4
+     - +3.4
+     - -0.1
+     - +3.8
+     - 0.0
+   * - clocks
+     - max clock tree
+     - 4
+     - +27.6
+     - -0.2
+     - +14.7
+     - -0.3
+   * - clocks
+     - min clock tree
+     - 4
+     - +0.3
+     - +0.1
+     - +2.2
+     - 0.0
+
+The scan outputs' maximum delay in the func mode is pessimistic by about the
+clock tree path, because the block bounds those outputs with
+``set_max_delay -ignore_clock_latency``. The shift models of release 1.1
+agree with the block as closely as the func models (doc/integration.rst,
+"Liberty model accuracy").

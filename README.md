@@ -19,6 +19,17 @@ from the final DEF.
 
 ## Status
 
+Release 1.1 corrects the block's Liberty models and changes nothing else:
+every stage up to the ECO, the routed DEF, the ECO swaps and every figure of
+the targets table below are those of release 1.0. The models of release 1.0
+were about 5% optimistic, because `write_timing_model` sets the SDC's derates
+aside, and gave each output its maximum delay only. Release 1.1 has four
+models, `func` and `shift` at SS and FF, written from derated copies of the
+views with a minimum clock-to-output arc on every output, and `make views`
+compares every arc of each with the block's own timing (doc/integration.rst,
+"Liberty model accuracy"; runs/release_1_1.rst). All four agree with the
+block within 1 ps or 1%, or are pessimistic.
+
 Release 1.0 is signed off. A clean clone of commit a92f328 with an empty
 `build/` ran `make signoff` at 8 threads in 1 h 51 min: every stage from
 synthesis to the ECO, GDS, the hand-off views with their read-back,
@@ -62,7 +73,7 @@ register lies between 266.6 and 322.6 ps at SS.
 | Scan chains | 12, each within 5% of the mean | 12 chains, 5 lockup latches; a pattern shifts through every chain of the hand-off netlist | make check-floorplan, make check-scan-shift |
 | Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 931.7 um2 in 7,055 cells, all inside the 2,793 um2 fence; read +449.5 ps, write +3.1 ps (func, SS, extracted) | make targets |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 96.7% and 95.0% | sign-off |
-| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views` | build/ssbs/views, doc/integration.rst |
+| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views`; four Liberty models (func and shift at SS and FF), every arc within 1 ps or 1% of the block's timing or pessimistic (release 1.1) | build/ssbs/views, doc/integration.rst |
 
 Every figure that rests on the fakeram Liberty (typical view only, derated
 by 10%) or on the assumed macro power is an estimate.
@@ -116,9 +127,17 @@ worst setup path.
   the target check by their names.
 - At 2 segments the channel-estimate scaling is the identity, so the
   flat-channel check cannot tell a missing scale from a correct one.
-- The block's Liberty models are 16 to 48 ps optimistic against the block's
-  own timing at its ports (SS), and the cause is not found
-  (doc/integration.rst).
+- The Liberty models are written from derated copies of the kit's Liberty
+  and the SPEF, because `write_timing_model` sets the SDC's derates aside.
+  The net derate is stood in for by scaling the SPEF's resistance, which also
+  slows the slew at the end of a net a little. The comparison in `make views`
+  bounds the result.
+- The shift models rest on holding the clock gates' SE pins at 0 in OpenSTA,
+  which otherwise passes no clock through a gate whose SE is held at 1. The
+  sign-off run times the shift mode from the mode's own SDC.
+- The models' setup and hold are single values, taken at the input slews of
+  the specification's driver. The scan outputs' minimum arcs in the func
+  models are 0 ps, since the block gives them no hold check in that mode.
 - Power and IR drop rest on the typical-only SRAM views and the assumed
   macro power.
 
@@ -158,7 +177,8 @@ its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
     make final         # clock tree, routing, ECO, fill and GDS
-    make views         # GDS, LEF, netlists, SPEF, SDC, SS and FF Liberty, scan DEF, read back
+    make views         # GDS, LEF, netlists, SPEF, SDC, scan DEF, func and shift Liberty
+                       # at SS and FF, read back, every model arc against the block
     make targets       # placed cells, SLVT share, accumulator file, port registers
     make clocks        # insertion delay by branch class and port registers in both modes
     make check-scan-shift    # a pattern through every chain of the hand-off netlist
