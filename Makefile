@@ -189,7 +189,8 @@ targets:
 
 # Each corner's parasitics and each timing model come from a session of their own. The
 # constraints need both SPEF files. Each model is written in its mode and corner from
-# derated copies of the corner's views and compared arc by arc with the block's timing.
+# derated copies of the corner's views, with a second file for min analysis, and a
+# wrapper around it is timed arc by arc against the block.
 VIEW_DB ?= $(RUN)/eco.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
 VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads 2 -no_init -exit
@@ -221,15 +222,16 @@ views: $(VIEW_DB)
 	$(READ_VIEW) $(RUN)/logs/views_read_lef.log $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/read_lef.tcl
 	@$(call EACH_MODEL,VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	  $(READ_VIEW) $(RUN)/logs/views_read_$${mode}_$$suffix.log $(STA) -no_init -no_splash -exit scripts/read_views.tcl)
-	@echo "block timing at every model arc"
-	@$(call EACH_MODEL,VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ARCS=$(RUN)/logs/views_arcs_$${mode}_$$suffix.txt \
-	  VIEW_VERDICT="block arcs written" $(READ_VIEW) $(RUN)/logs/views_arcs_$${mode}_$$suffix.log \
-	  $(STA) -no_init -no_splash -exit scripts/model_arcs.tcl > /dev/null)
+	@echo "block and model timing at every arc"
+	@$(call EACH_MODEL,for target in block model; do VIEW_TARGET=$$target VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	  VIEW_ARCS=$(RUN)/logs/views_arcs_$${target}_$${mode}_$$suffix.txt VIEW_VERDICT="arcs written" \
+	  $(READ_VIEW) $(RUN)/logs/views_arcs_$${target}_$${mode}_$$suffix.log $(STA) -no_init -no_splash -exit \
+	  scripts/model_arcs.tcl > /dev/null || exit 1; done)
 	@status=0; for model in $(MODELS); do mode=$${model%:*}; suffix=$$(echo $${model#*:} | tr A-Z a-z); \
 	  name=$(DESIGN)_$${mode}_$$suffix; \
-	  $(PYTHON_EXE) scripts/compare_model.py $(RUN)/views/$$name.lib $(RUN)/logs/views_arcs_$${mode}_$$suffix.txt \
-	    $(RUN)/views/$${name}_model.sdc $(RUN)/views/$${name}_model_check.rpt > $(RUN)/logs/views_compare_$${mode}_$$suffix.log 2>&1 \
-	    || status=1; \
+	  $(PYTHON_EXE) scripts/compare_model.py $(RUN)/logs/views_arcs_block_$${mode}_$$suffix.txt \
+	    $(RUN)/logs/views_arcs_model_$${mode}_$$suffix.txt $(RUN)/views/$${name}_model_check.rpt \
+	    > $(RUN)/logs/views_compare_$${mode}_$$suffix.log 2>&1 || status=1; \
 	  tail -1 $(RUN)/logs/views_compare_$${mode}_$$suffix.log | sed "s/^/$$name: /"; \
 	done; exit $$status
 	@cd $(RUN)/views && ls -lL | awk 'NR > 1 {printf "%-32s %12d bytes\n", $$9, $$5}'

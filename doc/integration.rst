@@ -742,7 +742,8 @@ the macros is partly assumed ("Llanfyllin-SSBS specification", section
    * - View or figure
      - Rests on
    * - Liberty models ``ssbs_func_ss.lib``, ``ssbs_func_ff.lib``,
-       ``ssbs_shift_ss.lib`` and ``ssbs_shift_ff.lib``
+       ``ssbs_shift_ss.lib`` and ``ssbs_shift_ff.lib`` and their
+       ``_min.lib`` files
      - the typical SRAM Liberty, used at SS and FF with its derate
    * - Constraints ``ssbs_func.sdc``, ``ssbs_shift.sdc`` and the four model
        constraints
@@ -806,10 +807,12 @@ project's own checks of the final database.
        reference pins written out
    * - Liberty
      - ``views/ssbs_func_ss.lib``, ``views/ssbs_func_ff.lib``,
-       ``views/ssbs_shift_ss.lib``, ``views/ssbs_shift_ff.lib``
+       ``views/ssbs_shift_ss.lib``, ``views/ssbs_shift_ff.lib``, each with
+       its ``_min.lib``
      - ``make views``
      - timing models of the ``func`` and ``shift`` modes at SS (0.63 V,
-       100 °C) and FF (0.77 V, 0 °C), library names as the file names
+       100 °C) and FF (0.77 V, 0 °C), for max analysis and, in the
+       ``_min.lib`` files, min analysis; library names as the file names
    * - Model SDC
      - ``views/ssbs_<mode>_<corner>_model.sdc``
      - ``make views``
@@ -869,12 +872,18 @@ from the SDC. Scaling the resistance also slows the slew at the far end of a
 net a little, which a net derate does not do.
 
 ``write_timing_model`` gives each output one ``rising_edge`` arc with the
-maximum delay, which a chip would also take for the minimum. Each model
-therefore has a second ``rising_edge`` arc on every output with the minimum
-delay and transition at each load of the table, taken from the same session.
-Max analysis takes the larger of the two arcs and min analysis the smaller.
-The scan outputs have no hold check in the ``func`` mode, so their minimum
-arcs in the func models are 0 ps.
+maximum delay, which a chip would also take for the minimum. A second
+``rising_edge`` arc with the minimum, in the same file, did not help: OpenSTA
+took the first arc for min analysis too (runs/release_1_1.rst). Each model is
+therefore a pair of files:
+``ssbs_<mode>_<corner>.lib`` for max analysis and
+``ssbs_<mode>_<corner>_min.lib`` for min analysis. The second is the first
+with every clock-to-output delay and transition replaced by the minimum at
+each load of the table, measured in the same session. A chip reads the pair
+with ``read_liberty -max`` and ``read_liberty -min`` in the model's corner. A
+tool that takes only one file should be given the first, which overstates
+the minimum clock-to-output. The scan outputs have no hold check in the
+``func`` mode, so their minimum in the func models is 0 ps.
 
 In the ``shift`` mode OpenSTA passes no rising edge through a clock gate
 whose SE pin is held at 1, which leaves every gated register unclocked. The
@@ -882,17 +891,21 @@ shift model SDC holds the SE pins of the 23 clock gates at 0 against the
 propagated 1 of ``scan_en`` and removes the checks at their ENA pins, so that
 every gate passes the clock as it does in shift.
 
-``make views`` compares every arc of each model with the block's own timing
-in the same mode and corner, in an OpenSTA session of its own on the hand-off
-netlist, the SPEF and the model SDC, with the kit's Liberty as delivered and
-the specification's derates. The arcs are setup and hold at every input, the
-maximum and minimum clock-to-output at every output at the SDC's load of
-10 fF, and the minimum and maximum clock tree path over every register and
-SRAM clock pin. An arc fails when the model is optimistic by more than 1 ps
-or 1% of the block's value, whichever is larger, that is when it asks for
-less setup or hold, or gives a shorter maximum or a longer minimum delay.
-``make views`` then fails. The reports are
-``views/ssbs_<mode>_<corner>_model_check.rpt``.
+``make views`` times each model as a chip would and compares every arc with
+the block's own timing in the same mode and corner. The block is timed in an
+OpenSTA session of its own on the hand-off netlist, the SPEF and the model
+SDC, with the kit's Liberty as delivered and the specification's derates.
+The model is timed as the only instance of a wrapper whose ports are the
+block's pins, with its pair of files read for max and min analysis and the
+model SDC's clocks, port delays, transitions, loads and port exceptions,
+without the derates. The arcs are setup and hold at every input, the maximum
+and minimum clock-to-output at every output at the SDC's load of 10 fF, and
+the minimum and maximum clock tree path, over every register and SRAM clock
+pin in the block and as the internal clock latency of the model. An arc
+fails when the model is optimistic by more than 1 ps or 1% of the block's
+value, whichever is larger, that is when it asks for less setup or hold, or
+gives a shorter maximum or a longer minimum delay. ``make views`` then
+fails. The reports are ``views/ssbs_<mode>_<corner>_model_check.rpt``.
 
 In the release 1.1 build all four models pass (980 arcs in each func model,
 1,028 in each shift model). The table gives the worst optimism of each kind
@@ -926,17 +939,17 @@ pessimistic at every arc of the row.
    * - RE input
      - max clock to output
      - 2
-     - +0.2
-     - +0.3
-     - +0.2
-     - +0.3
+     - -0.2
+     - +0.1
+     - -0.2
+     - +0.1
    * - RE input
      - min clock to output
      - 2
-     - -1.3
-     - -1.1
-     - -1.3
-     - -1.1
+     - -1.0
+     - -0.9
+     - -1.0
+     - -0.9
    * - decoder
      - setup
      - 16
@@ -954,101 +967,101 @@ pessimistic at every arc of the row.
    * - decoder
      - max clock to output
      - 150
-     - +0.4
-     - +0.5
-     - +0.4
-     - +0.5
+     - -0.1
+     - +0.3
+     - -0.1
+     - +0.3
    * - decoder
      - min clock to output
      - 150
-     - -1.1
      - -0.8
-     - -1.1
+     - -0.6
      - -0.8
+     - -0.6
    * - status
      - max clock to output
      - 12
-     - +0.7
-     - +0.6
-     - +0.7
-     - +0.6
+     - +0.3
+     - +0.4
+     - +0.3
+     - +0.4
    * - status
      - min clock to output
      - 12
-     - -1.1
-     - -0.8
-     - -1.1
-     - -0.8
-   * - interrupt
-     - max clock to output
-     - 2
-     - +0.7
-     - +0.4
-     - +0.7
-     - +0.4
-   * - interrupt
-     - min clock to output
-     - 2
-     - -1.0
-     - -0.8
-     - -1.0
-     - -0.8
-   * - APB
-     - setup
-     - 98
-     - -0.1
-     - -0.1
-     - -0.1
-     - -0.1
-   * - APB
-     - hold
-     - 98
-     - -0.1
-     - -0.2
-     - -0.1
-     - -0.2
-   * - APB
-     - max clock to output
-     - 68
-     - +2.6
-     - +1.9
-     - +2.6
-     - +1.9
-   * - APB
-     - min clock to output
-     - 68
-     - -0.9
-     - -0.6
-     - -0.9
-     - -0.6
-   * - scan
-     - setup
-     - 24
-     - -0.1
-     - 0.0
-     - -0.1
-     - 0.0
-   * - scan
-     - hold
-     - 24
-     -
-     -
-     - -0.3
-     - -0.1
-   * - scan
-     - max clock to output
-     - 24
-     - -275.8
-     - -165.1
-     - +0.9
-     - +0.8
-   * - scan
-     - min clock to output
-     - 24
-     -
-     -
-     - -1.1
      - -0.7
+     - -0.6
+     - -0.7
+     - -0.6
+   * - interrupt
+     - max clock to output
+     - 2
+     - +0.2
+     - +0.2
+     - +0.2
+     - +0.2
+   * - interrupt
+     - min clock to output
+     - 2
+     - -0.7
+     - -0.6
+     - -0.7
+     - -0.6
+   * - APB
+     - setup
+     - 98
+     - -0.1
+     - -0.1
+     - -0.1
+     - -0.1
+   * - APB
+     - hold
+     - 98
+     - -0.1
+     - -0.2
+     - -0.1
+     - -0.2
+   * - APB
+     - max clock to output
+     - 68
+     - +2.1
+     - +1.7
+     - +2.1
+     - +1.7
+   * - APB
+     - min clock to output
+     - 68
+     - -0.5
+     - -0.4
+     - -0.5
+     - -0.4
+   * - scan
+     - setup
+     - 24
+     - -0.1
+     - 0.0
+     - -0.1
+     - 0.0
+   * - scan
+     - hold
+     - 24
+     -
+     -
+     - -0.3
+     - -0.1
+   * - scan
+     - max clock to output
+     - 24
+     - -276.2
+     - -165.3
+     - +0.5
+     - +0.6
+   * - scan
+     - min clock to output
+     - 24
+     -
+     -
+     - -0.7
+     - -0.5
    * - resets
      - setup
      - 4
@@ -1080,7 +1093,7 @@ that the logic does not read have no check in either.
 
 The release 1.0 models (``func`` only) were optimistic in every kind of arc
 but the minimum clock tree path at SS. At SS they asked for up to 15.2 ps less
-setup and 29.7 ps less hold, gave maximum delays up to 57.1 ps short, and
+setup and 29.7 ps less hold, gave maximum delays up to 56.8 ps short, and
 gave ``apb_prdata`` a minimum delay 563 ps long, because its single arc held
 the maximum delay for the minimum too. runs/release_1_1.rst compares
 them row by row.

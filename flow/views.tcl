@@ -244,11 +244,11 @@ switch $step {
     write_timing_model -library_name $library -cell_name $design $model
 
     # minimum clock-to-output
-    # write_timing_model gives each output its maximum delay only, which a chip would
-    # also take as the minimum. A second rising_edge arc holds the minimum, so that
-    # max analysis takes the larger and min analysis the smaller of the two.
+    # write_timing_model gives each output its maximum delay only, and OpenSTA takes the
+    # first of two such arcs for min analysis too. A second model, read for min analysis,
+    # holds the same arcs with the minimum delays and transitions at each load.
     set input [open $model]
-    set lines [split [read $input] \n]
+    set lines [split [string trimright [read $input] \n] \n]
     close $input
     set outputs {}
     set tables {}
@@ -266,16 +266,16 @@ switch $step {
         }
         dict set outputs $pin $related
         set arc rising_edge
-      } elseif {$arc eq "rising_edge" && [regexp {^\s*cell_rise\((\w+)\)} $line -> template]} {
+      } elseif {$arc eq "rising_edge" && [regexp {^\s*cell_rise\(\w+\)} $line]} {
         set arc table
       } elseif {$arc eq "table" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-        dict set tables $pin [list $template [split [string map {" " ""} $index] ,]]
+        dict set tables $pin [split [string map {" " ""} $index] ,]
         set arc ""
       }
     }
     set loads {}
-    dict for {pin table} $tables {
-      lappend loads {*}[lindex $table 1]
+    dict for {pin index} $tables {
+      lappend loads {*}$index
     }
     set loads [lsort -real -unique $loads]
     if {![dict size $outputs] || [dict size $tables] != [dict size $outputs]} {
@@ -291,10 +291,10 @@ switch $step {
           set end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min] 0]
           if {$end eq "" || [$end is_unconstrained]} {
             # no hold check on this output in this mode, so the shortest delay possible
-            dict lappend minimum $pin,$edge 0.0
+            dict lappend minimum $pin,cell_$edge 0.0
             dict set unchecked $pin 1
           } else {
-            dict lappend minimum $pin,$edge [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
+            dict lappend minimum $pin,cell_$edge [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
           }
         }
         foreach edge {rise fall} {
@@ -303,41 +303,35 @@ switch $step {
       }
     }
 
-    set output [open $model w]
+    set output [open $views/${library}_min.lib w]
     set pin ""
     set arc ""
     foreach line $lines {
-      puts $output $line
-      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      if {[regexp {^library \(} $line]} {
+        set line "library (${library}_min) \{"
+      } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set arc ""
       } elseif {[regexp {^      timing\(\)} $line]} {
         set arc ""
       } elseif {[regexp {timing_type\s*:\s*rising_edge\s*;} $line]} {
         set arc rising_edge
-      } elseif {$arc eq "rising_edge" && $line eq "      \}"} {
-        lassign [dict get $tables $pin] template index
-        puts $output "      timing() \{"
-        puts $output "        related_pin : \"[dict get $outputs $pin]\";"
-        puts $output "        timing_type : rising_edge;"
-        foreach {table key} {cell_rise rise rise_transition rise_transition cell_fall fall fall_transition fall_transition} {
-          set row {}
-          foreach value [dict get $minimum $pin,$key] load $loads {
-            if {$load in $index} {
-              lappend row $value
-            }
+      } elseif {$arc ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        set arc $table
+      } elseif {$arc ni {"" rising_edge} && [regexp {^(\s*)values\(} $line -> indent]} {
+        set row {}
+        foreach value [dict get $minimum $pin,$arc] load $loads {
+          if {$load in [dict get $tables $pin]} {
+            lappend row $value
           }
-          puts $output "        $table\($template\) \{"
-          puts $output "          index_1(\"[join $index {, }]\");"
-          puts $output "          values(\"[join $row ,]\");"
-          puts $output "        \}"
         }
-        puts $output "      \}"
-        set arc ""
+        set line "${indent}values(\"[join $row ,]\");"
       }
+      puts $output $line
     }
     close $output
-    puts "$model: minimum clock-to-output arcs on [dict size $outputs] outputs"
+    puts "${library}_min.lib: minimum clock-to-output on [dict size $outputs] outputs"
     if {[dict size $unchecked]} {
-      puts "minimum arcs of 0 ps, no hold check in $mode: [dict keys $unchecked]"
+      puts "minimum of 0 ps, no hold check in $mode: [dict keys $unchecked]"
     }
   }
 }

@@ -56,20 +56,37 @@ SPEF (``flow/views.tcl``).
   and by the early ones (``flow/derate_views.py``). The factors are read from
   the boundary constraints. The model session loads the late copies for max
   and the early ones for min and removes the SDC's derates.
-- Minimum clock-to-output: a second ``rising_edge`` arc on every output with
-  the minimum delay and transition at each load of the model's table. The
-  func models give the scan outputs, which have no hold check in that mode,
-  a minimum of 0 ps.
+- Minimum clock-to-output: a second file for each model,
+  ``ssbs_<mode>_<corner>_min.lib``, with every clock-to-output delay and
+  transition replaced by the minimum at each load of the model's table, for
+  ``read_liberty -min``. The func models give the scan outputs, which have no
+  hold check in that mode, a minimum of 0 ps.
+
+The first version put the minimum into a second ``rising_edge`` arc of the
+same file, and its comparison read the arcs from the Liberty text. A wrapper
+with one instance of the model, timed in OpenSTA with propagated clocks,
+showed that OpenSTA used the first arc for min analysis too::
+
+    max  u_block/m_axis_llr_tdata[0] (ssbs)  424.133   (first arc, rise)
+    min  u_block/m_axis_llr_tdata[0] (ssbs)  422.521   (first arc, fall; the second arc held 363.0)
+
+So the minimum went into a file of its own, and the comparison now times
+each model in such a wrapper, as a chip would, instead of reading its text.
 
 The comparison (``scripts/model_arcs.tcl``, ``scripts/compare_model.py``)
 times the block in an OpenSTA session of its own with the kit's Liberty as
-delivered, the SPEF and the model constraints with the derates. It takes
-setup and hold at every input, the maximum and minimum clock-to-output at
-every output at 10 fF, and the minimum and maximum clock tree path over the
-register and SRAM clock pins, and fails ``make views`` on any arc that is
-optimistic by more than 1 ps or 1%. ``make check-bad-inputs`` makes the hold
-arc of ``s_axis_re_tdata[0]`` in ``ssbs_func_ss.lib`` 5 ps optimistic and
-expects that arc, and only that one, to fail.
+delivered, the SPEF and the model constraints with the derates, and the model
+in its wrapper with the pair of files read for max and min analysis and the
+model constraints' clocks, port delays, transitions, loads and port
+exceptions without the derates. It takes setup and hold at every input, the
+maximum and minimum clock-to-output at every output at 10 fF, and the minimum
+and maximum clock tree path (over the register and SRAM clock pins of the
+block, and as the model's internal clock latency), and fails ``make views``
+on any arc that is optimistic by more than 1 ps or 1%. ``make
+check-bad-inputs`` makes the setup arc of ``s_axis_re_tdata[0]`` in
+``ssbs_func_ss.lib`` 5 ps optimistic, times the edited model in its wrapper
+and expects that arc, and only that one, to fail. An edit of a hold arc in
+that file is not seen, because a chip takes hold from the ``_min.lib``.
 
 Scaling the tables instead, after the tool has written them, cannot give the
 setup and hold arcs right, since their data and clock parts take opposite
@@ -82,7 +99,8 @@ Before and after
 Worst optimism of each kind of arc by port group, in ps, against the block's
 own timing in the same corner. A positive value is optimistic, a negative one
 pessimistic at every arc of the row. The 1.0 columns are the release 1.0
-models (build of a92f328) compared with the same block arcs.
+models (build of a92f328), each read for both max and min analysis, compared
+with the same block arcs.
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +129,17 @@ models (build of a92f328) compared with the same block arcs.
    * - RE input
      - max clock to output
      - 2
-     - +37.5
-     - +0.2
-     - +19.7
-     - +0.3
+     - +37.1
+     - -0.2
+     - +19.5
+     - +0.1
    * - RE input
      - min clock to output
      - 2
-     - +33.4
-     - -1.3
-     - +20.4
-     - -1.1
+     - +33.7
+     - -1.0
+     - +20.6
+     - -0.9
    * - decoder
      - setup
      - 16
@@ -139,45 +157,45 @@ models (build of a92f328) compared with the same block arcs.
    * - decoder
      - max clock to output
      - 150
-     - +35.9
-     - +0.4
-     - +18.7
-     - +0.5
+     - +35.5
+     - -0.1
+     - +18.5
+     - +0.3
    * - decoder
      - min clock to output
      - 150
-     - +31.1
-     - -1.1
-     - +18.3
+     - +31.5
      - -0.8
+     - +18.5
+     - -0.6
    * - status
      - max clock to output
      - 12
-     - +38.3
-     - +0.7
-     - +19.9
-     - +0.6
-   * - status
-     - min clock to output
-     - 12
-     - +35.4
-     - -1.1
-     - +21.4
-     - -0.8
-   * - interrupt
-     - max clock to output
-     - 2
-     - +26.9
-     - +0.7
-     - +13.6
+     - +37.9
+     - +0.3
+     - +19.8
      - +0.4
+   * - status
+     - min clock to output
+     - 12
+     - +35.8
+     - -0.7
+     - +21.5
+     - -0.6
+   * - interrupt
+     - max clock to output
+     - 2
+     - +26.4
+     - +0.2
+     - +13.4
+     - +0.2
    * - interrupt
      - min clock to output
      - 2
-     - +14.7
-     - -1.0
-     - +9.5
-     - -0.8
+     - +15.1
+     - -0.7
+     - +9.7
+     - -0.6
    * - APB
      - setup
      - 98
@@ -195,17 +213,17 @@ models (build of a92f328) compared with the same block arcs.
    * - APB
      - max clock to output
      - 68
-     - +57.1
-     - +2.6
-     - +32.0
-     - +1.9
+     - +56.8
+     - +2.1
+     - +31.8
+     - +1.7
    * - APB
      - min clock to output
      - 68
-     - +563.1
-     - -0.9
-     - +344.2
-     - -0.6
+     - +563.5
+     - -0.5
+     - +344.4
+     - -0.4
    * - scan
      - setup
      - 24
@@ -216,10 +234,10 @@ models (build of a92f328) compared with the same block arcs.
    * - scan
      - max clock to output
      - 24
-     - -243.7
-     - -275.8
-     - -149.3
-     - -165.1
+     - -244.1
+     - -276.2
+     - -149.5
+     - -165.3
    * - resets
      - setup
      - 4
@@ -247,3 +265,4 @@ clock tree path, because the block bounds those outputs with
 ``set_max_delay -ignore_clock_latency``. The shift models of release 1.1
 agree with the block as closely as the func models (doc/integration.rst,
 "Liberty model accuracy").
+

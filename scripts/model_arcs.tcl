@@ -5,33 +5,84 @@ set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
 set mode $::env(VIEW_MODE)
 
-# kit cells
-# The kit's SIMPLE libraries carry timing groups on output ports, so that warning is
-# muted while they load.
-suppress_msg 1212
-foreach vt {LVT SLVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-unsuppress_msg 1212
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+set target $::env(VIEW_TARGET)
+set library ${design}_${mode}_$suffix
+set arcs $::env(VIEW_ARCS)
 
-# block timing with the specification's derates
-# The model constraints are the mode's own with each driving cell replaced by the
-# transition it gives, so that every figure counts from the block's pins. In shift
-# mode they hold the clock gates' SE pins at 0 against the propagated 1 of scan_en.
-read_verilog $views/$design.v
-link_design $design
-read_spef $views/${design}_$suffix.spef
-suppress_msg 1521
-read_sdc $views/${design}_${mode}_${suffix}_model.sdc
+if {$target eq "block"} {
+  # kit cells
+  # The kit's SIMPLE libraries carry timing groups on output ports, so that warning is
+  # muted while they load.
+  suppress_msg 1212
+  foreach vt {LVT SLVT} {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+      read_liberty $file
+    }
+  }
+  unsuppress_msg 1212
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+
+  # block timing with the specification's derates
+  # The model constraints are the mode's own with each driving cell replaced by the
+  # transition it gives, so that every figure counts from the block's pins. In shift
+  # mode they hold the clock gates' SE pins at 0 against the propagated 1 of scan_en.
+  read_verilog $views/$design.v
+  link_design $design
+  read_spef $views/${design}_$suffix.spef
+  suppress_msg 1521
+  read_sdc $views/${library}_model.sdc
+} else {
+  # the model as a chip times it
+  # The block is one instance in a wrapper whose ports are the block's pins. The two
+  # models are read for max and for min analysis, and the constraints are those of the
+  # model without the derates, which the models carry, and without anything inside.
+  read_liberty -max $views/$library.lib
+  read_liberty -min $views/${library}_min.lib
+  set buses {}
+  set input [open $views/$design.v]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction range high low name]} {
+      dict set buses $name [list $direction $range]
+    }
+  }
+  close $input
+  set wrapper [file rootname $arcs]_wrapper
+  set output [open $wrapper.v w]
+  puts $output "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+  dict for {bus declaration} $buses {
+    puts $output "  [lindex $declaration 0] [lindex $declaration 1]$bus;"
+  }
+  puts $output "  $design u_block ([join [lmap bus [dict keys $buses] {string cat . $bus ( $bus )}] {, }]);"
+  puts $output "endmodule"
+  close $output
+  read_verilog $wrapper.v
+  link_design ${design}_wrapper
+
+  set input [open $views/${library}_model.sdc]
+  set output [open $wrapper.sdc w]
+  set command ""
+  foreach line [split [read $input] \n] {
+    append command $line
+    if {[string match {*\\} $line]} {
+      set command [string range $command 0 end-1]
+      continue
+    }
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay|set_input_transition|set_load|set_case_analysis|set_false_path|set_max_delay)\M} $command]
+        && ![regexp {get_pins|get_cells|get_lib_cells} [regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $command {}]]} {
+      puts $output [regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $command {}]
+    }
+    set command ""
+  }
+  close $input
+  close $output
+  read_sdc $wrapper.sdc
+}
 set clock_ports [lsort [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
 
-set table [open $::env(VIEW_ARCS) w]
-puts $table "port kind clock edge block_ps"
+set table [open $arcs w]
+puts $table "port kind clock edge ps"
 
 # setup and hold at each input, from the pin to the register's clock pin
 foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
@@ -88,32 +139,61 @@ foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
 }
 
 # clock tree paths to every register and macro clock pin
-set sinks [all_registers -clock_pins]
-lappend sinks {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
-set arrivals {}
-foreach sink $sinks {
-  set clocks [get_property $sink clocks]
-  if {[llength $clocks] != 1} {
-    error "[get_full_name $sink] is reached by [llength $clocks] clocks"
+if {$target eq "block"} {
+  set sinks [all_registers -clock_pins]
+  lappend sinks {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
+  set arrivals {}
+  foreach sink $sinks {
+    set clocks [get_property $sink clocks]
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $sink] is reached by [llength $clocks] clocks"
+    }
+    set name [get_name $clocks]
+    foreach edge {rise fall} {
+      dict lappend arrivals $name,$edge,max [get_property $sink arrival_max_$edge]
+      dict lappend arrivals $name,$edge,min [get_property $sink arrival_min_$edge]
+    }
   }
-  set name [get_name $clocks]
-  foreach edge {rise fall} {
-    dict lappend arrivals $name,$edge,max [get_property $sink arrival_max_$edge]
-    dict lappend arrivals $name,$edge,min [get_property $sink arrival_min_$edge]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach edge {rise fall} {
+      # arrivals count from the clock's edge, the falling one half a period on
+      set offset [expr {$edge eq "rise" ? 0.0 : [get_property $clock period] / 2.0}]
+      dict set latency $name,$edge,max [expr {[tcl::mathfunc::max {*}[dict get $arrivals $name,$edge,max]] - $offset}]
+      dict set latency $name,$edge,min [expr {[tcl::mathfunc::min {*}[dict get $arrivals $name,$edge,min]] - $offset}]
+    }
+  }
+} else {
+  # the model's clock tree paths, as the internal latency of its clock pin
+  set latency {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 3
+    set report [sta::redirect_string_end]
+    set edge ""
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      } elseif {[regexp {^\s*([-\d.]+)\s+([-\d.]+) internal clock latency} $line -> early late] && $edge ne ""} {
+        dict set latency $name,$edge,max $late
+        dict set latency $name,$edge,min $early
+      }
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $latency $name,$edge,max]} {
+        error "no internal clock latency for $name ($edge) in\n$report"
+      }
+    }
   }
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set source [get_full_name [get_property $clock sources]]
   foreach edge {rise fall} {
-    # arrivals count from the clock's edge, the falling one half a period on
-    set offset [expr {$edge eq "rise" ? 0.0 : [get_property $clock period] / 2.0}]
-    set longest [tcl::mathfunc::max {*}[dict get $arrivals $name,$edge,max]]
-    set shortest [tcl::mathfunc::min {*}[dict get $arrivals $name,$edge,min]]
-    puts $table [format "%s max_clock_tree %s %s %.3f" $source $name $edge [expr {$longest - $offset}]]
-    puts $table [format "%s min_clock_tree %s %s %.3f" $source $name $edge [expr {$shortest - $offset}]]
+    puts $table [format "%s max_clock_tree %s %s %.3f" $source $name $edge [dict get $latency $name,$edge,max]]
+    puts $table [format "%s min_clock_tree %s %s %.3f" $source $name $edge [dict get $latency $name,$edge,min]]
   }
 }
 close $table
 
-puts "block arcs written"
+puts "arcs written"

@@ -32,46 +32,47 @@ if {![dict size $ports] || !$cells} {
 }
 puts "netlist $design.v: [dict size $ports] ports, $cells cells"
 
-# block model
-set library ${design}_${mode}_$suffix
-read_liberty $views/$library.lib
-set model [get_lib_cells $library/$design]
-if {![llength $model]} {
-  error "$library.lib has no cell $design"
-}
-set pins {}
-foreach pin [get_lib_pins $library/$design/*] {
-  dict set pins [get_full_name $pin] [get_property $pin direction]
-}
-set mismatches {}
-dict for {name direction} $ports {
-  if {![dict exists $pins $name]} {
-    lappend mismatches "$name missing"
-  } elseif {[dict get $pins $name] ne $direction} {
-    lappend mismatches "$name [dict get $pins $name], netlist $direction"
+# block models for max and min analysis
+foreach library [list ${design}_${mode}_$suffix ${design}_${mode}_${suffix}_min] {
+  read_liberty $views/$library.lib
+  set model [get_lib_cells $library/$design]
+  if {![llength $model]} {
+    error "$library.lib has no cell $design"
   }
-}
-dict for {name direction} $pins {
-  if {[dict exists $ports $name] || [llength [dict filter $ports key "$name\\\[*"]]} continue
-  if {$name ni {VDD VSS}} {
-    lappend mismatches "$name $direction not in the netlist"
+  set pins {}
+  foreach pin [get_lib_pins $library/$design/*] {
+    dict set pins [get_full_name $pin] [get_property $pin direction]
   }
-}
-if {[llength $mismatches]} {
-  error "$library.lib pins differ from $design.v: [lrange $mismatches 0 9]"
-}
-set input [open $views/$library.lib]
-set model_text [read $input]
-close $input
-set counts {}
-foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} {
-  set count [regexp -all "timing_type\\s*:\\s*$type\\s*;" $model_text]
-  if {!$count} {
-    error "$library.lib has no $type arc"
+  set mismatches {}
+  dict for {name direction} $ports {
+    if {![dict exists $pins $name]} {
+      lappend mismatches "$name missing"
+    } elseif {[dict get $pins $name] ne $direction} {
+      lappend mismatches "$name [dict get $pins $name], netlist $direction"
+    }
   }
-  lappend counts "$count $type"
+  dict for {name direction} $pins {
+    if {[dict exists $ports $name] || [llength [dict filter $ports key "$name\\\[*"]]} continue
+    if {$name ni {VDD VSS}} {
+      lappend mismatches "$name $direction not in the netlist"
+    }
+  }
+  if {[llength $mismatches]} {
+    error "$library.lib pins differ from $design.v: [lrange $mismatches 0 9]"
+  }
+  set input [open $views/$library.lib]
+  set model_text [read $input]
+  close $input
+  set counts {}
+  foreach type {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path} {
+    set count [regexp -all "timing_type\\s*:\\s*$type\\s*;" $model_text]
+    if {!$count} {
+      error "$library.lib has no $type arc"
+    }
+    lappend counts "$count $type"
+  }
+  puts "model $library.lib: [dict size $pins] pins match the netlist, arcs [join $counts {, }]"
 }
-puts "model $library.lib: [dict size $pins] pins match the netlist, arcs [join $counts {, }]"
 
 # parasitics
 read_spef $views/${design}_$suffix.spef

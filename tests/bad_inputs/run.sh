@@ -313,29 +313,40 @@ fi
 end_case views_lef_truncated
 
 # timing model with one arc made 5 ps optimistic
-# The unedited model must pass the same comparison, so the catch is the edited arc alone.
-compare_model() {
-  "${PYTHON_EXE:-python3}" "$root/scripts/compare_model.py" "$1" "$input/logs/views_arcs_func_ss.txt" \
-    "$input/views/ssbs_func_ss_model.sdc" "$folder/$2.rpt" > "$folder/$2.log" 2>&1
+# The model is timed in its wrapper again, once as written and once with the edit, and
+# compared with the block's arcs of the views. The catch is the edited arc alone.
+model_case() {
+  mkdir -p "$folder/$1"
+  for file in ssbs.v ssbs_func_ss_min.lib ssbs_func_ss_model.sdc; do
+    ln -sf "$input/views/$file" "$folder/$1/$file"
+  done
+  VIEW_DIR=$folder/$1 VIEW_TARGET=model VIEW_MODE=func VIEW_CORNER=SS VIEW_ARCS=$folder/$1/arcs.txt \
+    VIEW_VERDICT="arcs written" sh "$root/scripts/run_view_read.sh" "$folder/$1/arcs.log" \
+    "${STA:-sta}" -no_init -no_splash -exit "$root/scripts/model_arcs.tcl" > /dev/null 2>&1 &&
+  "${PYTHON_EXE:-python3}" "$root/scripts/compare_model.py" "$input/logs/views_arcs_block_func_ss.txt" \
+    "$folder/$1/arcs.txt" "$folder/$1/check.rpt" > "$folder/$1/check.log" 2>&1
 }
 
 start_case views_model_optimistic
-arc='s_axis_re_tdata[0] hold clk rise'
-if [ ! -s "$input/views/ssbs_func_ss.lib" ] || [ ! -s "$input/logs/views_arcs_func_ss.txt" ]; then
+arc='s_axis_re_tdata[0] setup clk rise'
+if [ ! -s "$input/views/ssbs_func_ss.lib" ] || [ ! -s "$input/logs/views_arcs_block_func_ss.txt" ]; then
   miss views_model_optimistic "no ssbs_func_ss.lib or its block arcs under $input"
-elif ! compare_model "$input/views/ssbs_func_ss.lib" unedited; then
-  miss views_model_optimistic "the unedited model fails too, see $folder/unedited.log"
-elif ! "${PYTHON_EXE:-python3}" "$here/break_model.py" "$input/views/ssbs_func_ss.lib" "$folder/ssbs_func_ss.lib" \
-    's_axis_re_tdata[0]' hold_rising rise_constraint -5 > "$folder/prepare.log" 2>&1; then
+elif ! cp "$input/views/ssbs_func_ss.lib" "$folder/ssbs_func_ss.lib" || ! mkdir -p "$folder/unedited" ||
+    ! ln -sf "$folder/ssbs_func_ss.lib" "$folder/unedited/ssbs_func_ss.lib" || ! model_case unedited; then
+  miss views_model_optimistic "the unedited model fails too, see $folder/unedited"
+elif ! mkdir -p "$folder/edited" || ! "${PYTHON_EXE:-python3}" "$here/break_model.py" "$input/views/ssbs_func_ss.lib" \
+    "$folder/edited/ssbs_func_ss.lib" 's_axis_re_tdata[0]' setup_rising rise_constraint -5 > "$folder/prepare.log" 2>&1; then
   miss views_model_optimistic "the edit failed, see $folder/prepare.log"
 else
   sed -n 's/^edited /  edit: /p' "$folder/prepare.log"
-  if compare_model "$folder/ssbs_func_ss.lib" edited; then
+  if model_case edited; then
     miss views_model_optimistic "the comparison passed"
-  elif [ "$(grep -c '^FAIL ' "$folder/edited.log")" -ne 1 ] || ! grep -qF "FAIL $arc:" "$folder/edited.log"; then
-    miss views_model_optimistic "not the edited arc alone: $(grep '^FAIL ' "$folder/edited.log" | head -3 | tr '\n' ' ')"
+  elif [ ! -s "$folder/edited/check.log" ]; then
+    miss views_model_optimistic "the model was not timed, see $folder/edited/arcs.log"
+  elif [ "$(grep -c '^FAIL ' "$folder/edited/check.log")" -ne 1 ] || ! grep -qF "FAIL $arc:" "$folder/edited/check.log"; then
+    miss views_model_optimistic "not the edited arc alone: $(grep '^FAIL ' "$folder/edited/check.log" | head -3 | tr '\n' ' ')"
   else
-    catch views_model_optimistic "$(grep '^FAIL ' "$folder/edited.log")"
+    catch views_model_optimistic "$(grep '^FAIL ' "$folder/edited/check.log")"
   fi
 fi
 end_case views_model_optimistic

@@ -25,8 +25,9 @@ the targets table below are those of release 1.0. The models of release 1.0
 were about 5% optimistic, because `write_timing_model` sets the SDC's derates
 aside, and gave each output its maximum delay only. Release 1.1 has four
 models, `func` and `shift` at SS and FF, written from derated copies of the
-views with a minimum clock-to-output arc on every output, and `make views`
-compares every arc of each with the block's own timing (doc/integration.rst,
+views, each with a second file for min analysis that holds the minimum
+clock-to-output, and `make views` times each model as a chip would and
+compares every arc with the block's own timing (doc/integration.rst,
 "Liberty model accuracy"; runs/release_1_1.rst). All four agree with the
 block within 1 ps or 1%, or are pessimistic.
 
@@ -138,6 +139,10 @@ worst setup path.
 - The models' setup and hold are single values, taken at the input slews of
   the specification's driver. The scan outputs' minimum arcs in the func
   models are 0 ps, since the block gives them no hold check in that mode.
+- A chip must read each model's pair of files with `read_liberty -max` and
+  `-min`. A tool that takes one file gets the maximum clock-to-output for
+  the minimum as well. The models carry no `max_capacitance`,
+  `max_transition` or power.
 - Power and IR drop rest on the typical-only SRAM views and the assumed
   macro power.
 
