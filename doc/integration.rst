@@ -14,8 +14,9 @@ Limits quoted here are the specification's. Measured figures come from the
 release 1.0 build, a clean build of commit a92f328. Some were read from an
 earlier build of the same stage inputs, whose routed DEF and ECO are
 identical. The timing models and their comparison with the block come from
-the release 1.1 build, which has the same layout as release 1.0 and differs
-from it only in the Liberty models (runs/release_1_1.rst). Each figure names
+the release 1.1 build, a clean build of commit 1d972a4, which has the same
+layout as release 1.0 and differs from it only in the Liberty models
+(runs/release_1_1.rst). Each figure names
 the report or run that gave it.
 
 Outline

@@ -141,3 +141,27 @@ Overflow and DRC count are given once the design is routed.
      - 9,495
      - 70,379
      - release_1_0.rst
+   * - release 1.1, first build
+     - a3397ab, clean clone
+     - every stage, views, whole sign-off run, own checks, PASS; its minimum
+       clock-to-output arcs were found unused by OpenSTA afterwards
+     - +3.1 (sign-off)
+     - 0
+     - +1.3 func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_1.rst
+   * - release 1.1
+     - 1d972a4, clean clone
+     - every stage, views with four timing models and their comparison, whole
+       sign-off run, own checks, PASS
+     - +3.1 (sign-off)
+     - 0
+     - +1.3 func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_1.rst

@@ -266,3 +266,128 @@ clock tree path, because the block bounds those outputs with
 agree with the block as closely as the func models (doc/integration.rst,
 "Liberty model accuracy").
 
+Release run
+-----------
+
+A first release build, a clean clone of commit a3397ab, passed
+``make signoff`` and ``signoff run --release`` (``SIGNOFF PASS ssbs: 29
+passed``), with the minimum clock-to-output as a second arc in each model.
+The wrapper test above then showed that arc unused, so release 1.1 was built
+again from commit 1d972a4.
+
+Release 1.1 is a clean clone of commit 1d972a4 with an empty ``build/``,
+which ran ``make signoff NUM_CORES=8`` from 03:52:12 to 05:01:50 (1 h 10 min).
+Every stage hash before the views (synthesis to the GDS) equals that of the
+release 1.0 build, and the routed DEF (``route.def``), the final DEF
+(``eco.def``), the ECO swaps (``eco_swaps.txt``) and the scan DEF are
+identical to that build's. The synthesized netlist differs only in the
+source paths of its ``src`` attributes. The eight model files and the four
+comparison reports, but for the reports' two header lines, are identical to
+those of a development run of the same view scripts on the database of the
+release 1.0 build, from which the figures in doc/integration.rst were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Result
+   * - synthesis, floorplan, grid, scan swap
+     - 3 min
+     - as release 1.0
+   * - global and detailed placement, repair
+     - 6 min
+     - as release 1.0
+   * - clock tree and repair
+     - 4 min
+     - as release 1.0
+   * - global and detailed routing, fill
+     - 34 min
+     - ``route.def`` identical to release 1.0
+   * - ECO
+     - 2 min
+     - ``eco.def`` and the 13 swaps identical to release 1.0
+   * - GDS, picture
+     - 1 min
+     - as release 1.0
+   * - views, read-back, model comparison
+     - 5 min
+     - every view read back; ``MODEL COMPARISON PASS`` for ``ssbs_func_ss``,
+       ``ssbs_func_ff``, ``ssbs_shift_ss`` and ``ssbs_shift_ff``
+   * - ``signoff run signoff/ssbs.toml``
+     - 8 min
+     - ``SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+   * - own checks
+     - 8 min
+     - targets, clocks, four-state, scan shift (12 of 12 chains) and bad
+       inputs (every case fails as expected, ``views_model_optimistic``
+       among them) pass; ``6 passed, 0 failed``
+
+In the same clone, on that build, ``signoff run signoff/ssbs.toml
+--release`` ended at 05:09:06 with::
+
+    figures: bench_candidate_cycles=445 bench_decision_cycles=18 synth_cells=68218 die_area_um2=29948 core_area_um2=28442 cell_area_um2=9495.1 wire_length_um=3.536e+05 power_mw=53.084 period_ns=0.8138 setup_slack_ns=0.003141 hold_slack_ns=0.00133 timed_endpoints=32410 exceptions=14 excepted_endpoints=1656 max_delays_ns=0.8138
+    SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are the figures of release 1.0 (runs/signoff.csv).
+
+The bad-input case on the model reads::
+
+      edit: s_axis_re_tdata[0] setup_rising rise_constraint: -139.28 to -144.28 ps
+    FAILS AS EXPECTED views_model_optimistic: FAIL s_axis_re_tdata[0] setup clk rise: model -144.28, block -139.54, optimism 4.74
+
+The hand-off views of the release run, as listed by ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``ssbs.gds``
+     - 126,995,636
+   * - ``ssbs.lef``
+     - 46,310
+   * - ``ssbs.scandef``
+     - 536,477
+   * - ``ssbs.v``
+     - 15,151,636
+   * - ``ssbs_physical.v``
+     - 44,378,813
+   * - ``ssbs_ss.spef``, ``ssbs_ff.spef``
+     - 119,239,202 each
+   * - ``ssbs_func.sdc``, ``ssbs_shift.sdc``
+     - 2,206,373 and 122,246
+   * - ``ssbs_func_ss.lib``, ``ssbs_func_ss_min.lib``
+     - 216,699 and 215,620
+   * - ``ssbs_func_ff.lib``, ``ssbs_func_ff_min.lib``
+     - 215,895 and 214,886
+   * - ``ssbs_shift_ss.lib``, ``ssbs_shift_ss_min.lib``
+     - 219,563 and 219,492
+   * - ``ssbs_shift_ff.lib``, ``ssbs_shift_ff_min.lib``
+     - 218,759 and 218,758
+   * - ``ssbs_func_ss_model.sdc``, ``ssbs_func_ff_model.sdc``
+     - 2,225,240 and 2,224,698
+   * - ``ssbs_shift_ss_model.sdc``, ``ssbs_shift_ff_model.sdc``
+     - 143,211 and 142,669
+   * - ``ssbs_func_ss_model_check.rpt``, ``ssbs_func_ff_model_check.rpt``
+     - 91,323 each
+   * - ``ssbs_shift_ss_model_check.rpt``, ``ssbs_shift_ff_model_check.rpt``
+     - 95,242 each
+
+Not checked
+-----------
+
+- The comparison covers each output at the SDC's load of 10 fF and each
+  input at the specification's slews. The other loads of the output tables
+  are measured in the model session and not compared.
+- A chip reads the setup arcs of the max file and the hold arcs of the min
+  file, so the comparison does not see the hold arcs of the max file or the
+  setup arcs of the min file. The two files differ only in their
+  clock-to-output tables.
+- The models carry no ``max_capacitance``, ``max_transition`` or power.
+- There is no shift model of release 1.0 to compare with.
+- On the routed netlist with the shift mode's own SDC, OpenSTA found no path
+  to ``m_axis_llr_tdata[0]``. The flow's shift-mode report of the detail
+  stage reads the same SDC in OpenSTA, so it likely misses the gated
+  registers too. It was not examined. The sign-off run times the shift mode.

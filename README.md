@@ -12,12 +12,21 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout after the ECO stage (release 1.0, build of commit a92f328),
+Routed layout after the ECO stage (release 1.0, build of commit a92f328, the
+same in release 1.1),
 with fill: LVT cells grey, SLVT cells orange, SRAM macros blue, M8 and M9
 supply straps, soft blockages green. Drawn by `scripts/layout_picture.py`
 from the final DEF.
 
 ## Status
+
+Release 1.1 is signed off. It is a clean clone of commit 1d972a4 with an
+empty `build/`, which ran `make signoff` at 8 threads in 1 h 10 min: every
+stage to the GDS, the views with their read-back and model comparison,
+`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed`,
+and the project's own checks, `6 passed, 0 failed`. `signoff run
+signoff/ssbs.toml --release` on that build ended `SIGNOFF PASS ssbs: 29
+passed` (runs/release_1_1.rst). The figures below come from that build.
 
 Release 1.1 corrects the block's Liberty models and changes nothing else:
 every stage up to the ECO, the routed DEF, the ECO swaps and every figure of
@@ -29,7 +38,14 @@ views, each with a second file for min analysis that holds the minimum
 clock-to-output, and `make views` times each model as a chip would and
 compares every arc with the block's own timing (doc/integration.rst,
 "Liberty model accuracy"; runs/release_1_1.rst). All four agree with the
-block within 1 ps or 1%, or are pessimistic.
+block within 1 ps or 1%, or are pessimistic. Every stage hash before the
+views equals that of release 1.0, and the routed DEF and the ECO swaps are
+identical.
+
+| Release | Commit | Changes |
+| --- | --- | --- |
+| 1.0 | a92f328 | first sign-off |
+| 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
 
 Release 1.0 is signed off. A clean clone of commit a92f328 with an empty
 `build/` ran `make signoff` at 8 threads in 1 h 51 min: every stage from
@@ -43,8 +59,9 @@ build, `signoff run signoff/ssbs.toml --release` ended `SIGNOFF PASS ssbs: 29 pa
 earlier build of the same stage inputs (stages before the ECO from commit
 e4e935d) gave the same routed DEF and the same ECO swaps, and its runs with
 `--record` and `--release` ended `SIGNOFF PASS ssbs: 28 passed` and
-`29 passed`. The RTL is that of commit 1fd513d. The figures below come from
-the release build unless the source says otherwise.
+`29 passed`. The RTL is that of commit 1fd513d. Every figure of the table
+below is the same in the release 1.0 and 1.1 builds, unless the source says
+otherwise.
 
 Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
 set by the first stage of the core reset synchronizer, which hangs on an
@@ -135,10 +152,12 @@ worst setup path.
   bounds the result.
 - The shift models rest on holding the clock gates' SE pins at 0 in OpenSTA,
   which otherwise passes no clock through a gate whose SE is held at 1. The
-  sign-off run times the shift mode from the mode's own SDC.
+  sign-off run times the shift mode itself.
 - The models' setup and hold are single values, taken at the input slews of
-  the specification's driver. The scan outputs' minimum arcs in the func
-  models are 0 ps, since the block gives them no hold check in that mode.
+  the specification's driver, and the comparison checks the output tables
+  at the specification's load of 10 fF only. The scan outputs' minimum arcs
+  in the func models are 0 ps, since the block gives them no hold check in
+  that mode.
 - A chip must read each model's pair of files with `read_liberty -max` and
   `-min`. A tool that takes one file gets the maximum clock-to-output for
   the minimum as well. The models carry no `max_capacitance`,
