@@ -189,8 +189,9 @@ targets:
 
 # Each corner's parasitics and each timing model come from a session of their own. The
 # constraints need both SPEF files. Each model is written in its mode and corner from
-# derated copies of the corner's views, with a second file for min analysis, and a
-# wrapper around it is timed arc by arc against the block.
+# derated copies of the corner's views; a second session times its clock-to-output
+# tables again at each load, with a second file for min analysis, and finds the limits
+# of its pins; a wrapper around it is then timed arc by arc against the block.
 VIEW_DB ?= $(RUN)/eco.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
 VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads 2 -no_init -exit
@@ -214,6 +215,8 @@ views: $(VIEW_DB)
 	  -log $(RUN)/logs/views_model_sdc_$${mode}_$$suffix.log flow/views.tcl > /dev/null)
 	@$(call EACH_MODEL,VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_SHARED) \
 	  -log $(RUN)/logs/views_model_$${mode}_$$suffix.log flow/views.tcl > /dev/null)
+	@$(call EACH_MODEL,VIEW_STEP=model_tables VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_SHARED) \
+	  -log $(RUN)/logs/views_model_tables_$${mode}_$$suffix.log flow/views.tcl > /dev/null)
 	@test $(RUN)/final.gds -nt $(VIEW_DB) || { echo "$(RUN)/final.gds is missing or older than $(VIEW_DB)"; exit 1; }
 	cp $(RUN)/final.gds $(RUN)/views/$(DESIGN).gds
 	@echo "read-back of every view"

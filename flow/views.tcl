@@ -55,6 +55,9 @@ if {$step eq "derated"} {
     exec $python $script spef [dict get $derates $side,net] $views/${design}_[string tolower $corner].spef \
       $copies/$side/$design.spef
   }
+  # the port nets alone, read again after each change of the output loads (model_tables)
+  puts [exec $python [file join [file dirname [file normalize [info script]]] .. scripts port_spef.py] \
+    $views/${design}_[string tolower $corner].spef $copies/${design}_ports.spef]
   puts "derated copies of the $corner views in $copies: $derates"
   exit
 }
@@ -242,20 +245,50 @@ switch $step {
     unset_timing_derate
     set_propagated_clock [all_clocks]
     write_timing_model -library_name $library -cell_name $design $model
+  }
 
-    # minimum clock-to-output
-    # write_timing_model gives each output its maximum delay only, and OpenSTA takes the
-    # first of two such arcs for min analysis too. A second model, read for min analysis,
-    # holds the same arcs with the minimum delays and transitions at each load.
+  model_tables {
+    set mode $::env(VIEW_MODE)
+    set library ${design}_${mode}_$suffix
+    set model $views/$library.lib
+    set copies $run/views_derated/$suffix
+    read_spef $views/${design}_$suffix.spef
+    suppress_msg 1521
+    read_sdc $views/${design}_${mode}_${suffix}_model.sdc
+    set_propagated_clock [all_clocks]
+
+    # clock-to-output tables
+    # write_timing_model sets a load on each output at each point of its tables, and
+    # OpenSTA 3.1 then drops the output net's SPEF parasitics: the point gets no wire,
+    # or the parasitics reduced for the load before. Its tables were up to 5.8 ps short
+    # at 46 fF and 13 ps at 92 fF (release 1.1). This session times each point again
+    # from the kit's Liberty, the SPEF and the model constraints with the derates, and
+    # reads the port nets' SPEF anew after each change of the loads, which gives the
+    # figures of a session started at that load. (Read for max or min alone, as the
+    # model session reads its derated copies, a SPEF of the port nets replaces every
+    # other net's parasitics too.) The model keeps the tool's arcs and its setup, hold
+    # and clock tree figures, and takes these delays and transitions. write_timing_model
+    # also gives each output its maximum delay only, and OpenSTA takes the first of two
+    # such arcs for min analysis too, so a second file, read for min analysis, holds
+    # the minimum delays and transitions.
     set input [open $model]
     set lines [split [string trimright [read $input] \n] \n]
     close $input
+    if {[lsearch -regexp $lines {^\s*(max_capacitance|max_transition)\s*:}] >= 0} {
+      error "$model holds pin limits already, so it is not as write_timing_model wrote it: run the model step first"
+    }
     set outputs {}
     set tables {}
+    set capacitances {}
+    set pin ""
     set arc ""
     foreach line $lines {
       if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set arc ""
+      } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)\s*;} $line -> value] && $pin ne ""} {
+        dict set capacitances $pin $value
+      } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
       } elseif {[regexp {^      timing\(\)} $line]} {
         set arc ""
         set related ""
@@ -282,56 +315,127 @@ switch $step {
       error "$model: [dict size $outputs] clock-to-output arcs, [dict size $tables] with a load table"
     }
 
-    set minimum {}
+    proc read_port_parasitics {} {
+      upvar #0 copies copies design design
+      read_spef $copies/${design}_ports.spef
+    }
+    set measured {}
     set unchecked {}
+    set unlatched {}
+    # A chip looks a table up at the total capacitance on the output's net, which
+    # includes the model pin's own capacitance (the block's wire to the pin), so each
+    # point is timed with the table's load less that capacitance on the port.
+    dict for {pin clock} $outputs {
+      if {![dict exists $capacitances $pin]} {
+        error "$model: no capacitance on output $pin"
+      }
+    }
     foreach load $loads {
-      set_load -pin_load $load [all_outputs]
+      dict for {pin clock} $outputs {
+        set external [expr {$load - [dict get $capacitances $pin]}]
+        if {$external <= 0.0} {
+          error "$pin: its capacitance [dict get $capacitances $pin] fF is above the table's load $load fF"
+        }
+        set_load -pin_load $external [get_ports $pin]
+      }
+      read_port_parasitics
       dict for {pin clock} $outputs {
         foreach edge {rise fall} {
-          set end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay min] 0]
-          if {$end eq "" || [$end is_unconstrained]} {
-            # no hold check on this output in this mode, so the shortest delay possible
-            dict lappend minimum $pin,cell_$edge 0.0
-            dict set unchecked $pin 1
-          } else {
-            dict lappend minimum $pin,cell_$edge [format %.5f [expr {[$end data_arrival_time] * 1e12}]]
+          foreach delay {max min} {
+            set end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $pin] -path_delay $delay] 0]
+            if {$end eq "" || [$end is_unconstrained]} {
+              if {$delay eq "max"} {
+                error "$pin has no maximum delay from $clock in $mode mode"
+              }
+              # no hold check on this output in this mode, so the shortest delay possible
+              set value 0.0
+              dict set unchecked $pin 1
+            } elseif {[$end is_output_delay]} {
+              set value [expr {[$end data_arrival_time] * 1e12}]
+            } elseif {[$end is_path_delay]} {
+              # set_max_delay -ignore_clock_latency leaves the clock tree out of the
+              # path's arrival, so the delay from the clock pin is the port's arrival
+              set value [get_property [lindex [get_property $end points] end] arrival]
+              dict set unlatched $pin 1
+            } else {
+              error "$pin: a $delay path from $clock that ends neither at an output delay nor at a path delay"
+            }
+            dict lappend measured $delay,$pin,cell_$edge [format %.5f $value]
           }
-        }
-        foreach edge {rise fall} {
-          dict lappend minimum $pin,${edge}_transition [format %.5f [get_property [get_ports $pin] slew_min_$edge]]
+          foreach delay {max min} {
+            dict lappend measured $delay,$pin,${edge}_transition \
+              [format %.5f [get_property [get_ports $pin] slew_${delay}_$edge]]
+          }
         }
       }
     }
 
-    set output [open $views/${library}_min.lib w]
-    set pin ""
-    set arc ""
-    foreach line $lines {
-      if {[regexp {^library \(} $line]} {
-        set line "library (${library}_min) \{"
-      } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set arc ""
-      } elseif {[regexp {^      timing\(\)} $line]} {
-        set arc ""
-      } elseif {[regexp {timing_type\s*:\s*rising_edge\s*;} $line]} {
-        set arc rising_edge
-      } elseif {$arc ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-        set arc $table
-      } elseif {$arc ni {"" rising_edge} && [regexp {^(\s*)values\(} $line -> indent]} {
-        set row {}
-        foreach value [dict get $minimum $pin,$arc] load $loads {
-          if {$load in [dict get $tables $pin]} {
-            lappend row $value
-          }
-        }
-        set line "${indent}values(\"[join $row ,]\");"
+    # design-rule limits at the pins (scripts/port_limits.tcl): the largest load that
+    # each output may drive and the slowest transition that each input may take
+    source [file join [file dirname [file normalize [info script]]] .. scripts port_limits.tcl]
+    set limits [dict merge \
+      [port_limits load [lsort [lmap port [all_outputs] {get_full_name $port}]] 400.0 16 read_port_parasitics] \
+      [port_limits transition [lsort [lmap port [all_inputs] {get_full_name $port}]] 2000.0 16 read_port_parasitics]]
+    dict for {port value} $limits {
+      if {$value eq "none"} {
+        dict unset limits $port
       }
-      puts $output $line
     }
-    close $output
-    puts "${library}_min.lib: minimum clock-to-output on [dict size $outputs] outputs"
+    set limited 0
+
+    # both files
+    foreach {delay target name} [list max $model $library min $views/${library}_min.lib ${library}_min] {
+      set output [open $target.new w]
+      set pin ""
+      set arc ""
+      foreach line $lines {
+        if {[regexp {^library \(} $line]} {
+          set line "library ($name) \{"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+          set arc ""
+        } elseif {[regexp {^\s*bus\(} $line]} {
+          # a bus group's own direction gets no limit
+          set pin ""
+          set arc ""
+        } elseif {[regexp {^(\s*)direction\s*:\s*(input|output)\s*;} $line -> indent direction] && [dict exists $limits $pin]} {
+          # the limit is on the total capacitance at the pin, its own included
+          set value [dict get $limits $pin]
+          if {$direction eq "output"} {
+            set value [expr {$value + [dict get $capacitances $pin]}]
+          }
+          set value [expr {floor($value * 100.0) / 100.0}]
+          append line \n$indent[format "%s : %.2f;" [expr {$direction eq "output" ? "max_capacitance" : "max_transition"}] $value]
+          incr limited
+        } elseif {[regexp {^      timing\(\)} $line]} {
+          set arc ""
+        } elseif {[regexp {timing_type\s*:\s*rising_edge\s*;} $line]} {
+          set arc rising_edge
+        } elseif {$arc ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+          set arc $table
+        } elseif {$arc ni {"" rising_edge} && [regexp {^(\s*)values\(} $line -> indent]} {
+          set row {}
+          foreach value [dict get $measured $delay,$pin,$arc] load $loads {
+            if {$load in [dict get $tables $pin]} {
+              lappend row $value
+            }
+          }
+          set line "${indent}values(\"[join $row ,]\");"
+        }
+        puts $output $line
+      }
+      close $output
+      file rename -force $target.new $target
+    }
+    if {$limited != 2 * [dict size $limits]} {
+      error "[dict size $limits] port limits, $limited written into the two files"
+    }
+    puts "$library.lib, ${library}_min.lib: clock-to-output timed at [llength $loads] loads on [dict size $outputs] outputs"
+    puts "limits on [dict size $limits] pins of [llength [all_outputs]] outputs and [llength [all_inputs]] inputs: max_capacitance on outputs, max_transition on inputs"
     if {[dict size $unchecked]} {
       puts "minimum of 0 ps, no hold check in $mode: [dict keys $unchecked]"
+    }
+    if {[dict size $unlatched]} {
+      puts "maximum from the clock pin, the block's path delay ignores the clock tree: [dict keys $unlatched]"
     }
   }
 }

@@ -33,6 +33,18 @@ if {$target eq "block"} {
   read_spef $views/${design}_$suffix.spef
   suppress_msg 1521
   read_sdc $views/${library}_model.sdc
+
+  # OpenSTA 3.1 drops an output net's SPEF parasitics when set_load changes its load
+  # after timing has run, so the port nets' SPEF is read again after each change
+  # (scripts/port_spef.py). The first load is set before anything is timed, and the
+  # outputs are timed at it again at the end, which must give the same figures.
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set port_spef [file rootname $arcs]_ports.spef
+  puts [exec $python [file join [file dirname [file normalize [info script]]] port_spef.py] \
+    $views/${design}_$suffix.spef $port_spef]
+  proc read_port_parasitics {} {
+    read_spef $::port_spef
+  }
 } else {
   # the model as a chip times it
   # The block is one instance in a wrapper whose ports are the block's pins. The two
@@ -78,11 +90,19 @@ if {$target eq "block"} {
   close $input
   close $output
   read_sdc $wrapper.sdc
+  # the wrapper has no parasitics
+  proc read_port_parasitics {} {}
 }
+source [file join [file dirname [file normalize [info script]]] port_limits.tcl]
+
+# output loads of the comparison: the points of the models' tables up to 92.16 fF, the
+# constraints' 10 fF, and the middle of each of the upper intervals
+set loads [expr {[info exists ::env(VIEW_LOADS)] ? $::env(VIEW_LOADS) : "1.44 2.88 5.76 10 11.52 17.28 23.04 34.56 46.08 69.12 92.16"}]
+set_load -pin_load [lindex $loads 0] [all_outputs]
 set clock_ports [lsort [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
 
 set table [open $arcs w]
-puts $table "port kind clock edge ps"
+puts $table "port kind clock edge load value"
 
 # setup and hold at each input, from the pin to the register's clock pin
 foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
@@ -111,31 +131,50 @@ foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
         }
       }
       if {![dict size $worst]} {
-        puts $table "$port $kind none $edge none"
+        puts $table "$port $kind none $edge - none"
       }
       dict for {name value} $worst {
-        puts $table [format "%s %s %s %s %.3f" $port $kind $name $edge $value]
+        puts $table [format "%s %s %s %s - %.3f" $port $kind $name $edge $value]
       }
     }
   }
 }
 
-# clock to output at the constraints' load, from the clock pin
-foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
-  foreach {kind delay} {max_clock_to_output max min_clock_to_output min} {
-    foreach edge {rise fall} {
-      set found 0
-      foreach clock [all_clocks] {
-        set end [lindex [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $delay] 0]
-        if {$end eq "" || [$end is_unconstrained]} continue
-        puts $table [format "%s %s %s %s %.3f" $port $kind [get_name $clock] $edge [expr {[$end data_arrival_time] * 1e12}]]
-        set found 1
-      }
-      if {!$found} {
-        puts $table "$port $kind none $edge none"
+# clock to output at each load, from the clock pin
+proc clock_to_output {load} {
+  set values {}
+  foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+    foreach {kind delay} {max_clock_to_output max min_clock_to_output min} {
+      foreach edge {rise fall} {
+        set found 0
+        foreach clock [all_clocks] {
+          set end [lindex [find_timing_paths -from $clock -${edge}_to [get_ports $port] -path_delay $delay] 0]
+          if {$end eq "" || [$end is_unconstrained]} continue
+          lappend values [format "%s %s %s %s %s %.3f" $port $kind [get_name $clock] $edge $load [expr {[$end data_arrival_time] * 1e12}]]
+          set found 1
+        }
+        if {!$found} {
+          lappend values "$port $kind none $edge $load none"
+        }
       }
     }
   }
+  return $values
+}
+set first {}
+foreach load $loads {
+  set_load -pin_load $load [all_outputs]
+  read_port_parasitics
+  set values [clock_to_output $load]
+  if {$first eq ""} {
+    set first $values
+  }
+  puts $table [join $values \n]
+}
+set_load -pin_load [lindex $loads 0] [all_outputs]
+read_port_parasitics
+if {[clock_to_output [lindex $loads 0]] ne $first} {
+  error "the outputs timed at [lindex $loads 0] fF again after the other loads give other figures"
 }
 
 # clock tree paths to every register and macro clock pin
@@ -190,8 +229,72 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set source [get_full_name [get_property $clock sources]]
   foreach edge {rise fall} {
-    puts $table [format "%s max_clock_tree %s %s %.3f" $source $name $edge [dict get $latency $name,$edge,max]]
-    puts $table [format "%s min_clock_tree %s %s %.3f" $source $name $edge [dict get $latency $name,$edge,min]]
+    puts $table [format "%s max_clock_tree %s %s - %.3f" $source $name $edge [dict get $latency $name,$edge,max]]
+    puts $table [format "%s min_clock_tree %s %s - %.3f" $source $name $edge [dict get $latency $name,$edge,min]]
+  }
+}
+
+# design-rule limits: the largest load at each output and the slowest transition at
+# each input before a pin on the port's net breaks its limit. On the block they are
+# found from the kit's Liberty (scripts/port_limits.tcl). On the model they are the
+# max_transition of each input pin and, at each output, its max_capacitance less the
+# pin's own capacitance, which the limit includes, the larger of the two files. They
+# are read from the files: OpenSTA's own capacitance check lets a load pass up to
+# about 1 fF over the limit (a wrapper with max_capacitance 50.67 fF on a pin passed
+# 51.16 fF), so a search in the wrapper would overstate them.
+if {$target eq "block"} {
+  set limits [dict merge \
+    [port_limits load [lsort [lmap port [all_outputs] {get_full_name $port}]] 400.0 16 read_port_parasitics] \
+    [port_limits transition [lsort [lmap port [all_inputs] {get_full_name $port}]] 2000.0 16 read_port_parasitics]]
+} else {
+  set limits {}
+  set found {}
+  foreach port [get_ports *] {
+    dict set limits [get_full_name $port] none
+  }
+  foreach file [list $views/$library.lib $views/${library}_min.lib] {
+    set input [open $file]
+    set pin ""
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      } elseif {[regexp {^\s*(bus|timing)\(} $line]} {
+        set pin ""
+      } elseif {[regexp {^\s*(max_capacitance|max_transition|capacitance)\s*:\s*([-\d.eE+]+)\s*;} $line -> attribute value] && $pin ne ""} {
+        # the model's supply pins, which the wrapper leaves out, have a capacitance only
+        if {![dict exists $limits $pin]} {
+          if {$attribute ne "capacitance"} {
+            error "$file: $attribute on $pin, which the wrapper does not have"
+          }
+          continue
+        }
+        dict set found $file,$pin,$attribute $value
+      }
+    }
+    close $input
+    foreach port [dict keys $limits] {
+      if {[dict exists $found $file,$port,max_transition]} {
+        set value [dict get $found $file,$port,max_transition]
+      } elseif {[dict exists $found $file,$port,max_capacitance]} {
+        if {![dict exists $found $file,$port,capacitance]} {
+          error "$file: $port has max_capacitance and no capacitance"
+        }
+        set value [expr {[dict get $found $file,$port,max_capacitance] - [dict get $found $file,$port,capacitance]}]
+      } else {
+        continue
+      }
+      set before [dict get $limits $port]
+      if {$before eq "none" || $value > $before} {
+        dict set limits $port $value
+      }
+    }
+  }
+}
+dict for {port value} $limits {
+  set kind [expr {[get_property [get_ports $port] direction] eq "output" ? "max_capacitance" : "max_transition"}]
+  if {$value eq "none"} {
+    puts $table "$port $kind - - - none"
+  } else {
+    puts $table [format "%s %s - - - %.3f" $port $kind $value]
   }
 }
 close $table

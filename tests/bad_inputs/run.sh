@@ -312,7 +312,7 @@ else
 fi
 end_case views_lef_truncated
 
-# timing model with one arc made 5 ps optimistic
+# timing model with one figure made optimistic
 # The model is timed in its wrapper again, once as written and once with the edit, and
 # compared with the block's arcs of the views. The catch is the edited arc alone.
 model_case() {
@@ -327,29 +327,44 @@ model_case() {
     "$folder/$1/arcs.txt" "$folder/$1/check.rpt" > "$folder/$1/check.log" 2>&1
 }
 
-start_case views_model_optimistic
-arc='s_axis_re_tdata[0] setup clk rise'
-if [ ! -s "$input/views/ssbs_func_ss.lib" ] || [ ! -s "$input/logs/views_arcs_block_func_ss.txt" ]; then
-  miss views_model_optimistic "no ssbs_func_ss.lib or its block arcs under $input"
-elif ! cp "$input/views/ssbs_func_ss.lib" "$folder/ssbs_func_ss.lib" || ! mkdir -p "$folder/unedited" ||
-    ! ln -sf "$folder/ssbs_func_ss.lib" "$folder/unedited/ssbs_func_ss.lib" || ! model_case unedited; then
-  miss views_model_optimistic "the unedited model fails too, see $folder/unedited"
-elif ! mkdir -p "$folder/edited" || ! "${PYTHON_EXE:-python3}" "$here/break_model.py" "$input/views/ssbs_func_ss.lib" \
-    "$folder/edited/ssbs_func_ss.lib" 's_axis_re_tdata[0]' setup_rising rise_constraint -5 > "$folder/prepare.log" 2>&1; then
-  miss views_model_optimistic "the edit failed, see $folder/prepare.log"
-else
-  sed -n 's/^edited /  edit: /p' "$folder/prepare.log"
-  if model_case edited; then
-    miss views_model_optimistic "the comparison passed"
-  elif [ ! -s "$folder/edited/check.log" ]; then
-    miss views_model_optimistic "the model was not timed, see $folder/edited/arcs.log"
-  elif [ "$(grep -c '^FAIL ' "$folder/edited/check.log")" -ne 1 ] || ! grep -qF "FAIL $arc:" "$folder/edited/check.log"; then
-    miss views_model_optimistic "not the edited arc alone: $(grep '^FAIL ' "$folder/edited/check.log" | head -3 | tr '\n' ' ')"
+# usage: model_edit_case NAME 'FAIL line up to its colon' break_model.py arguments after the files
+model_edit_case() {
+  name=$1
+  arc=$2
+  shift 2
+  start_case "$name"
+  if [ ! -s "$input/views/ssbs_func_ss.lib" ] || [ ! -s "$input/logs/views_arcs_block_func_ss.txt" ]; then
+    miss "$name" "no ssbs_func_ss.lib or its block arcs under $input"
+  elif ! cp "$input/views/ssbs_func_ss.lib" "$folder/ssbs_func_ss.lib" || ! mkdir -p "$folder/unedited" ||
+      ! ln -sf "$folder/ssbs_func_ss.lib" "$folder/unedited/ssbs_func_ss.lib" || ! model_case unedited; then
+    miss "$name" "the unedited model fails too, see $folder/unedited"
+  elif ! mkdir -p "$folder/edited" || ! "${PYTHON_EXE:-python3}" "$here/break_model.py" "$input/views/ssbs_func_ss.lib" \
+      "$folder/edited/ssbs_func_ss.lib" "$@" > "$folder/prepare.log" 2>&1; then
+    miss "$name" "the edit failed, see $folder/prepare.log"
   else
-    catch views_model_optimistic "$(grep '^FAIL ' "$folder/edited/check.log")"
+    sed -n 's/^edited /  edit: /p' "$folder/prepare.log"
+    if model_case edited; then
+      miss "$name" "the comparison passed"
+    elif [ ! -s "$folder/edited/check.log" ]; then
+      miss "$name" "the model was not timed, see $folder/edited/arcs.log"
+    elif [ "$(grep -c '^FAIL ' "$folder/edited/check.log")" -ne 1 ] || ! grep -qF "FAIL $arc:" "$folder/edited/check.log"; then
+      miss "$name" "not the edited arc alone: $(grep '^FAIL ' "$folder/edited/check.log" | head -3 | tr '\n' ' ')"
+    else
+      catch "$name" "$(grep '^FAIL ' "$folder/edited/check.log")"
+    fi
   fi
-fi
-end_case views_model_optimistic
+  end_case "$name"
+}
+
+# a setup arc 5 ps optimistic
+model_edit_case views_model_optimistic 's_axis_re_tdata[0] setup clk rise' \
+  's_axis_re_tdata[0]' setup_rising rise_constraint -5
+# a clock-to-output delay 8 ps short at the table's point of 46.08 fF, within the
+# output's load limit; the comparison's points between 23.04 and 46.08 fF see half of it
+model_edit_case views_model_table_point 'm_axis_llr_tdata[0] max_clock_to_output clk rise 46.08fF' \
+  'm_axis_llr_tdata[0]' rising_edge cell_rise -8 5
+# an output allowed 10 fF more than its driver can take
+model_edit_case views_model_load_limit 'irq max_capacitance - -' irq - max_capacitance 10
 
 printf '\n%-30s %5s%s\n' case seconds "$times"
 if [ $missed -ne 0 ]; then
