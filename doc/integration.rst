@@ -14,10 +14,10 @@ Limits quoted here are the specification's. Measured figures come from the
 release 1.0 build, a clean build of commit a92f328. Some were read from an
 earlier build of the same stage inputs, whose routed DEF and ECO are
 identical. The timing models and their comparison with the block come from
-the release 1.1 build, a clean build of commit 1d972a4, which has the same
-layout as release 1.0 and differs from it only in the Liberty models
-(runs/release_1_1.rst). Each figure names
-the report or run that gave it.
+the release 1.2 build, a clean build of commit c426708, which has the same
+layout as releases 1.0 and 1.1 and differs from them only in the Liberty
+models (runs/release_1_1.rst, runs/release_1_2.rst). Each figure names the
+report or run that gave it.
 
 Outline
 -------
@@ -592,7 +592,7 @@ same clock edge as the block's registers. The chip's clock tree must balance
 them against the block's insertion delay, which the Liberty models give as
 their clock tree paths. Any imbalance comes out of the external budget for
 setup and out of the hold margin for hold. Measured from the clock pin, the
-func models of the release 1.1 build ask for hold times of up to 224.7 ps at
+func models of the release 1.1 and 1.2 builds ask for hold times of up to 224.7 ps at
 SS (``m_axis_llr_tready``) and 142.8 ps at FF (``crc_valid``) on the ``clk``
 inputs, and up to 137.3 ps at SS and 92.6 ps at FF on the APB inputs
 (``apb_pwdata[19]``). In the shift models ``scan_in`` asks for up to 242.1 ps
@@ -813,7 +813,9 @@ project's own checks of the final database.
      - ``make views``
      - timing models of the ``func`` and ``shift`` modes at SS (0.63 V,
        100 °C) and FF (0.77 V, 0 °C), for max analysis and, in the
-       ``_min.lib`` files, min analysis; library names as the file names
+       ``_min.lib`` files, min analysis; library names as the file names;
+       ``max_capacitance`` on each output pin and ``max_transition`` on each
+       input pin that the logic reads
    * - Model SDC
      - ``views/ssbs_<mode>_<corner>_model.sdc``
      - ``make views``
@@ -878,13 +880,56 @@ maximum delay, which a chip would also take for the minimum. A second
 took the first arc for min analysis too (runs/release_1_1.rst). Each model is
 therefore a pair of files:
 ``ssbs_<mode>_<corner>.lib`` for max analysis and
-``ssbs_<mode>_<corner>_min.lib`` for min analysis. The second is the first
-with every clock-to-output delay and transition replaced by the minimum at
-each load of the table, measured in the same session. A chip reads the pair
-with ``read_liberty -max`` and ``read_liberty -min`` in the model's corner. A
-tool that takes only one file should be given the first, which overstates
-the minimum clock-to-output. The scan outputs have no hold check in the
-``func`` mode, so their minimum in the func models is 0 ps.
+``ssbs_<mode>_<corner>_min.lib`` for min analysis. The two differ only in
+their clock-to-output delays and transitions. A chip reads the pair with
+``read_liberty -max`` and ``read_liberty -min`` in the model's corner. A tool
+that takes only one file should be given the first, which overstates the
+minimum clock-to-output. The scan outputs have no hold check in the ``func``
+mode, so their minimum in the func models is 0 ps.
+
+``write_timing_model`` sets a load on each output at each of its table's
+seven points, from 1.44 to 92.16 fF, in the session that it writes from, and
+OpenSTA 3.1 drops an output net's SPEF parasitics when ``set_load`` changes
+the load after timing has run. On the release 1.1 netlist and SS SPEF, the
+maximum delay to ``status_hypothesis[0]`` in one session that set 10, 92.16,
+1.44 and 46.08 fF in turn was 491.67, 709.63, 491.67 and 586.66 ps, against
+491.67, 718.99, 467.02 and 591.54 ps in sessions started at each load: at
+92.16 fF the path had no wire from the port buffer to the pin, and at
+1.44 fF it kept the figures of 10 fF (runs/release_1_2.rst). The tool's
+tables were therefore right only near the SDC's load of 10 fF. Since release
+1.2 a second session for each model, ``model_tables`` in ``flow/views.tcl``,
+times every point of every clock-to-output table again, from the kit's
+Liberty as delivered, the SPEF and the model SDC with the derates, and after
+each change of the loads reads a SPEF of the port nets alone again
+(``scripts/port_spef.py``), which gives the figures of a session started at
+that load and leaves every other net as it was. It writes the maximum delays
+and transitions into the first file and the minimum ones into the second.
+A chip looks a table up at the total capacitance on the output's net, which
+includes the model pin's own capacitance (0.16 to 0.27 fF, the block's wire
+to the pin), so each point is timed with the table's load less that
+capacitance. For the scan outputs in the ``func`` mode, which the block
+bounds with ``set_max_delay -ignore_clock_latency``, the maximum is the
+arrival at the pin from the clock pin. The models keep the tool's setup,
+hold and clock tree figures.
+
+Since release 1.2 each model's pins also carry the block's design-rule
+limits, found in the same session (``scripts/port_limits.tcl``): on each
+output, ``max_capacitance``, the largest load before the port buffer breaks
+the kit's ``max_transition`` or ``max_capacitance``, plus the pin's own
+capacitance, which the limit includes; on each input that the logic reads,
+``max_transition``, the slowest transition at the pin before a cell on the
+pin's net breaks the kit's ``max_transition``. Each limit is found by
+bisection over all ports at once, reading the violators of
+``report_check_types``. OpenSTA's capacitance check lets a pin pass up to
+about 1 fF over its limit (a port buffer with ``max_capacitance`` 92.16 fF
+passed at 93.1 fF), so the bisection judges slews only and the capacitance
+limit is computed from the limit and the load that the report gives. A chip
+that checks the model in OpenSTA has the same 1 fF of leeway. The limits
+come out at 50.1 to 51.8 fF of load on the outputs at SS, where the port
+buffers' slew binds, and 91.9 to 92.0 fF at FF, where their
+``max_capacitance`` binds. Inputs may take 319.7 to 319.9 ps, ``clk``
+303.9 ps at SS and 303.1 ps at FF, and ``pclk`` 306.3 and 305.4 ps. The specification's load of 10 fF and its
+drivers' transitions of 5.2 to 39.5 ps lie well inside them.
 
 In the ``shift`` mode OpenSTA passes no rising edge through a clock gate
 whose SE pin is held at 1, which leaves every gated register unclocked. The
@@ -899,202 +944,275 @@ SDC, with the kit's Liberty as delivered and the specification's derates.
 The model is timed as the only instance of a wrapper whose ports are the
 block's pins, with its pair of files read for max and min analysis and the
 model SDC's clocks, port delays, transitions, loads and port exceptions,
-without the derates. The arcs are setup and hold at every input, the maximum
-and minimum clock-to-output at every output at the SDC's load of 10 fF, and
+without the derates. The arcs are setup and hold at every input; the maximum
+and minimum clock-to-output at every output at eleven loads: the tables'
+seven points, the SDC's 10 fF, and 17.28, 34.56 and 69.12 fF between points;
 the minimum and maximum clock tree path, over every register and SRAM clock
-pin in the block and as the internal clock latency of the model. An arc
-fails when the model is optimistic by more than 1 ps or 1% of the block's
-value, whichever is larger, that is when it asks for less setup or hold, or
-gives a shorter maximum or a longer minimum delay. ``make views`` then
-fails. The reports are ``views/ssbs_<mode>_<corner>_model_check.rpt``.
+pin in the block and as the internal clock latency of the model; and the
+load and transition limits, found on the block by the same bisection and
+read from the model's files, the larger of the two. The block session reads
+the port nets' SPEF again after each change of the loads, and times the
+outputs at the first load once more at the end, which must give the same
+figures as at the start. An arc fails when the model is optimistic by more
+than 1 ps or 1% of the block's value, whichever is larger (1% for a load
+limit), that is when it asks for less setup or hold, gives a shorter maximum
+or a longer minimum delay, or allows a larger load or a slower transition.
+A clock-to-output arc at a load above the block's own load limit for that
+output is listed in the report and not judged, since the model forbids that
+load. ``make views`` then fails on any failing arc. The reports are
+``views/ssbs_<mode>_<corner>_model_check.rpt``.
 
-In the release 1.1 build all four models pass (980 arcs in each func model,
-1,028 in each shift model). The table gives the worst optimism of each kind
-of arc by port group, in ps. A negative value means that the model is
-pessimistic at every arc of the row.
+In the release 1.2 build all four models pass (5,175 arcs in func SS, 5,667
+in func FF, 5,415 in shift SS and 5,931 in shift FF; at SS 984 and 1,032
+clock-to-output arcs lie above the load limit and are not judged, at FF 492
+and 516; runs/release_1_2.rst). The table gives the worst optimism of each
+kind of arc by port group, in ps (fF for the output load limit). A negative
+value means that the model is pessimistic at every arc of the row. It is
+generated: ``python3 scripts/model_table.py build/ssbs/views`` prints it from
+the four reports.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Arc
-     - Arcs
      - func SS
      - func FF
      - shift SS
      - shift FF
    * - RE input
      - setup
-     - 112
-     - -0.3
-     - -0.1
-     - -0.3
-     - -0.1
+     - -0.26
+     - -0.09
+     - -0.26
+     - -0.09
    * - RE input
      - hold
-     - 112
-     - -0.4
-     - -0.2
-     - -0.4
-     - -0.2
+     - -0.36
+     - -0.16
+     - -0.36
+     - -0.16
    * - RE input
      - max clock to output
-     - 2
-     - -0.2
-     - +0.1
-     - -0.2
-     - +0.1
+     - +0.03
+     - +1.12
+     - +0.03
+     - +1.12
    * - RE input
      - min clock to output
-     - 2
-     - -1.0
-     - -0.9
-     - -1.0
-     - -0.9
+     - +0.03
+     - +0.02
+     - +0.03
+     - +0.02
+   * - RE input
+     - output load limit
+     - -0.01
+     - 0.00
+     - -0.01
+     - 0.00
+   * - RE input
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - decoder
      - setup
-     - 16
-     - -0.5
-     - -0.3
-     - -0.5
-     - -0.3
+     - -0.45
+     - -0.29
+     - -0.45
+     - -0.29
    * - decoder
      - hold
-     - 16
-     - -0.4
-     - -0.2
-     - -0.4
-     - -0.2
+     - -0.38
+     - -0.25
+     - -0.38
+     - -0.25
    * - decoder
      - max clock to output
-     - 150
-     - -0.1
-     - +0.3
-     - -0.1
-     - +0.3
+     - +2.19
+     - +2.17
+     - +2.19
+     - +2.17
    * - decoder
      - min clock to output
-     - 150
-     - -0.8
-     - -0.6
-     - -0.8
-     - -0.6
+     - +1.00
+     - +1.00
+     - +1.00
+     - +1.00
+   * - decoder
+     - output load limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - decoder
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - status
      - max clock to output
-     - 12
-     - +0.3
-     - +0.4
-     - +0.3
-     - +0.4
+     - +0.56
+     - +0.56
+     - +0.56
+     - +0.56
    * - status
      - min clock to output
-     - 12
-     - -0.7
-     - -0.6
-     - -0.7
-     - -0.6
+     - +1.04
+     - +1.02
+     - +1.04
+     - +1.02
+   * - status
+     - output load limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - interrupt
      - max clock to output
-     - 2
-     - +0.2
-     - +0.2
-     - +0.2
-     - +0.2
+     - +0.56
+     - +0.56
+     - +0.56
+     - +0.56
    * - interrupt
      - min clock to output
-     - 2
-     - -0.7
-     - -0.6
-     - -0.7
-     - -0.6
+     - +0.01
+     - +0.02
+     - +0.01
+     - +0.02
+   * - interrupt
+     - output load limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - APB
      - setup
-     - 98
-     - -0.1
-     - -0.1
-     - -0.1
-     - -0.1
+     - -0.15
+     - -0.08
+     - -0.14
+     - -0.08
    * - APB
      - hold
-     - 98
-     - -0.1
-     - -0.2
-     - -0.1
-     - -0.2
+     - -0.14
+     - -0.18
+     - -0.14
+     - -0.18
    * - APB
      - max clock to output
-     - 68
-     - +2.1
-     - +1.7
-     - +2.1
-     - +1.7
+     - +0.57
+     - +1.57
+     - +0.57
+     - +1.57
    * - APB
      - min clock to output
-     - 68
-     - -0.5
-     - -0.4
-     - -0.5
-     - -0.4
+     - +1.09
+     - +1.08
+     - +1.09
+     - +1.08
+   * - APB
+     - output load limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - APB
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - scan
      - setup
-     - 24
-     - -0.1
-     - 0.0
-     - -0.1
-     - 0.0
+     - -0.14
+     - -0.04
+     - -0.14
+     - -0.04
    * - scan
      - hold
-     - 24
      -
      -
-     - -0.3
-     - -0.1
+     - -0.31
+     - -0.10
    * - scan
      - max clock to output
-     - 24
-     - -276.2
-     - -165.3
-     - +0.5
-     - +0.6
+     - -276.47
+     - -165.94
+     - +0.53
+     - +0.53
    * - scan
      - min clock to output
-     - 24
      -
      -
-     - -0.7
-     - -0.5
+     - +1.16
+     - +1.14
+   * - scan
+     - output load limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - scan
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - resets
      - setup
-     - 4
-     - -0.1
-     - 0.0
-     - -0.1
-     - 0.0
+     - -0.13
+     - -0.03
+     - -0.13
+     - -0.03
+   * - resets
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - clocks
      - max clock tree
-     - 4
-     - -0.2
-     - -0.3
-     - -0.2
-     - -0.3
+     - -0.16
+     - -0.26
+     - -0.16
+     - -0.26
    * - clocks
      - min clock tree
-     - 4
-     - +0.1
-     - 0.0
-     - +0.1
-     - 0.0
+     - +0.11
+     - -0.03
+     - +0.11
+     - -0.03
+   * - clocks
+     - input transition limit
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
 
-The func models give the scan outputs the delay from the clock pin, while the
-block bounds those outputs with ``set_max_delay -ignore_clock_latency`` and
-measures them from the flop, so those rows are pessimistic by the clock tree
-path. ``rst_n``, ``presetn`` and, in the func mode, ``scan_in`` have no hold
-check in the block and no hold arc in the models. The ten ``crc_data`` bits
-that the logic does not read have no check in either.
+The largest clock-to-output optimism, 2.2 ps at 46.08 fF on
+``m_axis_llr_tdata[20]``, is a step in the block's own timing: its port
+buffer's delay rises by 2.4 ps between 45.91 and 46.00 fF of load, where the
+buffer's total load passes the kit table's point of 46.08 fF, and the
+model's table interpolates across it. The minimum delays at 34.56 fF are up
+to 1.1 ps long because the table interpolates linearly between 23.04 and
+46.08 fF. The func models give the scan outputs the delay from the clock
+pin, while the block bounds those outputs with ``set_max_delay
+-ignore_clock_latency`` and measures them from the flop, so those rows are
+pessimistic by the clock tree path. ``rst_n``, ``presetn`` and, in the func
+mode, ``scan_in`` have no hold check in the block and no hold arc in the
+models. The ten ``crc_data`` bits and the five APB inputs that the logic
+does not read have no check and no limit in either.
 
-The release 1.0 models (``func`` only) were optimistic in every kind of arc
-but the minimum clock tree path at SS. At SS they asked for up to 15.2 ps less
-setup and 29.7 ps less hold, gave maximum delays up to 56.8 ps short, and
-gave ``apb_prdata`` a minimum delay 563 ps long, because its single arc held
-the maximum delay for the minimum too. runs/release_1_1.rst compares
-them row by row.
+The release 1.1 models were compared at 10 fF only, where they passed
+within 2.1 ps. Compared at other loads afterwards, their maximum
+clock-to-output was up to 5.8 ps short at 46.08 fF at SS and up to 5.4 ps
+at FF, where 138 arcs of the func model and 160 of the shift model failed,
+and up to 13.1 ps short at 92.16 fF; they carried no load or transition
+limits. The release 1.0 models (``func`` only) were optimistic in every kind
+of arc but the minimum clock tree path at SS. At SS they asked for up to
+15.2 ps less setup and 29.7 ps less hold, gave maximum delays up to 56.8 ps
+short, and gave ``apb_prdata`` a minimum delay 563 ps long, because its
+single arc held the maximum delay for the minimum too. runs/release_1_1.rst
+and runs/release_1_2.rst compare them row by row.

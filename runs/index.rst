@@ -165,3 +165,16 @@ Overflow and DRC count are given once the design is routed.
      - 9,495
      - 70,379
      - release_1_1.rst
+   * - release 1.2
+     - c426708, clean clone
+     - every stage, views with four timing models, their pin limits and
+       their comparison at eleven loads, whole sign-off run, own checks,
+       PASS
+     - +3.1 (sign-off)
+     - 0
+     - +1.3 func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_2.rst

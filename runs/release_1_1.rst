@@ -391,3 +391,14 @@ Not checked
   to ``m_axis_llr_tdata[0]``. The flow's shift-mode report of the detail
   stage reads the same SDC in OpenSTA, so it likely misses the gated
   registers too. It was not examined. The sign-off run times the shift mode.
+
+After the release
+-----------------
+
+The comparison above times the outputs at the model SDC's load of 10 fF
+only. Run afterwards at the other points of the tables, it found the
+maximum clock-to-output of the release 1.1 models up to 5.8 ps short at
+46.08 fF and 13.1 ps at 92.16 fF, because OpenSTA drops an output net's SPEF
+parasitics when ``write_timing_model`` changes the load, and the models
+carried no load or transition limits. Release 1.2 corrects both
+(runs/release_1_2.rst).

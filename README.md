@@ -13,39 +13,46 @@ SRAM macros.
 ![Routed layout](doc/layout.png)
 
 Routed layout after the ECO stage (release 1.0, build of commit a92f328, the
-same in release 1.1),
+same in releases 1.1 and 1.2),
 with fill: LVT cells grey, SLVT cells orange, SRAM macros blue, M8 and M9
 supply straps, soft blockages green. Drawn by `scripts/layout_picture.py`
 from the final DEF.
 
 ## Status
 
-Release 1.1 is signed off. It is a clean clone of commit 1d972a4 with an
-empty `build/`, which ran `make signoff` at 8 threads in 1 h 10 min: every
+Release 1.2 is signed off. It is a clean clone of commit c426708 with an
+empty `build/`, which ran `make signoff` at 8 threads in 1 h 35 min: every
 stage to the GDS, the views with their read-back and model comparison,
-`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed`,
-and the project's own checks, `6 passed, 0 failed`. `signoff run
-signoff/ssbs.toml --release` on that build ended `SIGNOFF PASS ssbs: 29
-passed` (runs/release_1_1.rst). The figures below come from that build.
+`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed`, and the
+project's own checks, `6 passed, 0 failed`. `signoff run signoff/ssbs.toml
+--release` on that build ended `SIGNOFF PASS ssbs: 29 passed` (runs/release_1_2.rst). The
+figures below come from that build.
 
-Release 1.1 corrects the block's Liberty models and changes nothing else:
-every stage up to the ECO, the routed DEF, the ECO swaps and every figure of
-the targets table below are those of release 1.0. The models of release 1.0
-were about 5% optimistic, because `write_timing_model` sets the SDC's derates
-aside, and gave each output its maximum delay only. Release 1.1 has four
-models, `func` and `shift` at SS and FF, written from derated copies of the
-views, each with a second file for min analysis that holds the minimum
-clock-to-output, and `make views` times each model as a chip would and
-compares every arc with the block's own timing (doc/integration.rst,
-"Liberty model accuracy"; runs/release_1_1.rst). All four agree with the
-block within 1 ps or 1%, or are pessimistic. Every stage hash before the
-views equals that of release 1.0, and the routed DEF and the ECO swaps are
-identical.
+Release 1.2 corrects the clock-to-output tables of the Liberty models and
+gives their pins limits; nothing else changes. Every stage up to the ECO,
+the routed DEF, the ECO swaps and every figure of the targets table below
+are those of releases 1.0 and 1.1. `write_timing_model` sets a load on each
+output at each table point, and OpenSTA then drops the output net's SPEF
+parasitics, so the release 1.1 tables were right only near the 10 fF at
+which they were compared: at 46.08 fF their maximum delays were up to 5.8 ps
+short. Release 1.2 times every table point again in a session of its own,
+reading the port nets' SPEF anew after each load change, and adds
+`max_capacitance` on the outputs and `max_transition` on the inputs from the
+kit's limits. `make views` compares the models at eleven loads and compares
+the limits; all four models agree with the block within 1 ps or 1%, or are
+pessimistic (doc/integration.rst, "Liberty model accuracy";
+runs/release_1_2.rst).
 
 | Release | Commit | Changes |
 | --- | --- | --- |
 | 1.0 | a92f328 | first sign-off |
 | 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
+| 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
+
+Release 1.1 is a clean clone of commit 1d972a4, which ran `make signoff` in
+1 h 10 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `6 passed, 0
+failed`); `signoff run --release` on it ended `SIGNOFF PASS ssbs: 29
+passed` (runs/release_1_1.rst).
 
 Release 1.0 is signed off. A clean clone of commit a92f328 with an empty
 `build/` ran `make signoff` at 8 threads in 1 h 51 min: every stage from
@@ -60,7 +67,7 @@ earlier build of the same stage inputs (stages before the ECO from commit
 e4e935d) gave the same routed DEF and the same ECO swaps, and its runs with
 `--record` and `--release` ended `SIGNOFF PASS ssbs: 28 passed` and
 `29 passed`. The RTL is that of commit 1fd513d. Every figure of the table
-below is the same in the release 1.0 and 1.1 builds, unless the source says
+below is the same in the release 1.0, 1.1 and 1.2 builds, unless the source says
 otherwise.
 
 Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
@@ -91,7 +98,7 @@ register lies between 266.6 and 322.6 ps at SS.
 | Scan chains | 12, each within 5% of the mean | 12 chains, 5 lockup latches; a pattern shifts through every chain of the hand-off netlist | make check-floorplan, make check-scan-shift |
 | Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 931.7 um2 in 7,055 cells, all inside the 2,793 um2 fence; read +449.5 ps, write +3.1 ps (func, SS, extracted) | make targets |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 96.7% and 95.0% | sign-off |
-| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views`; four Liberty models (func and shift at SS and FF), every arc within 1 ps or 1% of the block's timing or pessimistic (release 1.1) | build/ssbs/views, doc/integration.rst |
+| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views`; four Liberty models (func and shift at SS and FF) with pin limits, every arc at eleven output loads and every limit within 1 ps or 1% of the block's timing or pessimistic (release 1.2) | build/ssbs/views, doc/integration.rst |
 
 Every figure that rests on the fakeram Liberty (typical view only, derated
 by 10%) or on the assumed macro power is an estimate.
@@ -154,16 +161,29 @@ worst setup path.
   which otherwise passes no clock through a gate whose SE is held at 1. The
   sign-off run times the shift mode itself.
 - The models' setup and hold are single values, taken at the input slews of
-  the specification's driver, and the comparison checks the output tables
-  at the specification's load of 10 fF only. The scan outputs' minimum arcs
-  in the func models are 0 ps, since the block gives them no hold check in
-  that mode.
+  the specification's driver; an input's `max_transition` allows up to
+  319.7 ps, at which the block's first stage is slower than the models say.
+  The scan outputs' minimum arcs in the func models are 0 ps, since the
+  block gives them no hold check in that mode, and their maximum arcs are
+  measured from the clock pin, up to 276 ps more than the block's own
+  bound from the flop (func SS).
+- The models' clock-to-output tables are timed outside `write_timing_model`,
+  because OpenSTA drops an output net's SPEF parasitics when `set_load`
+  changes after timing; the tool's own tables are right only near the load
+  of the session. OpenSTA's capacitance check gives a chip about 1 fF of
+  leeway over each output's `max_capacitance`.
 - A chip must read each model's pair of files with `read_liberty -max` and
   `-min`. A tool that takes one file gets the maximum clock-to-output for
-  the minimum as well. The models carry no `max_capacitance`,
-  `max_transition` or power.
+  the minimum as well. The models carry no power.
 - Power and IR drop rest on the typical-only SRAM views and the assumed
   macro power.
+- The flow's shift-mode timing report of the detail stage reads the shift
+  SDC in OpenSTA, which then passes no clock edge through the gates whose
+  SE is held at 1: on the release 1.2 detail database it left 7,284 of the
+  7,771 scan inputs (SI) unconstrained (`scripts/unconstrained_probe.tcl`,
+  runs/release_1_2.rst). Its shift figures cover the ungated registers
+  only. The flow repairs shift paths in its own SDC, which leaves
+  `scan_en` free, and the sign-off run times the shift mode in full.
 
 ## Layout of the repository
 
@@ -179,7 +199,7 @@ worst setup path.
 | tests/bad_inputs/ | each own check run on a broken copy of its input |
 | constraints/ | SDC by mode: func, shift, and the merged flow SDC |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
-| scripts/ | floorplan, target and clock checks, view read-back, layout picture |
+| scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its table, layout picture, probes quoted in runs/ |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
