@@ -124,10 +124,11 @@ clean:
 	rm -rf $(RUN)
 
 # clock tree, routing, repair and layout
-.PHONY: cts route eco final clocks
+.PHONY: cts route eco recover final clocks
 cts: $(RUN)/cts.odb
 route: $(RUN)/route.odb
 eco: $(RUN)/eco.odb
+recover: $(RUN)/recover.odb
 final: $(RUN)/final.gds
 
 PYTHON_EXE ?= python3
@@ -135,12 +136,15 @@ KLAYOUT ?= klayout
 inputs_cts := flow/common.tcl flow/cts.tcl $(SDC_FILES) $(HASH)/detail
 inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
 inputs_eco := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(HASH)/route
-inputs_final := scripts/layout_picture.py $(HASH)/eco
+inputs_recover := flow/common.tcl flow/rvt.tcl flow/recover.tcl flow/recover_apply.tcl flow/recover_check.tcl \
+  scripts/def_master_diff.py $(SDC_FILES) $(HASH)/eco
+inputs_final := scripts/layout_picture.py $(HASH)/recover
 
 $(HASH)/cts: $(HASH)/detail
 $(HASH)/route: $(HASH)/cts
 $(HASH)/eco: $(HASH)/route
-$(HASH)/final: $(HASH)/eco
+$(HASH)/recover: $(HASH)/eco
+$(HASH)/final: $(HASH)/recover
 
 $(RUN)/cts.odb: $(HASH)/cts | $(RUN)/detail.odb
 	$(STAGE) flow/cts.tcl
@@ -153,26 +157,38 @@ $(RUN)/eco.odb: $(HASH)/eco | $(RUN)/route.odb
 	$(STAGE) flow/eco.tcl
 	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/eco_apply.log flow/eco_apply.tcl
 
+# leakage recovery on the routed database: threshold-voltage swaps chosen in one session
+# and made on a fresh copy, then the DEF compared and every swap checked in each mode
+$(RUN)/recover.odb: $(HASH)/recover | $(RUN)/eco.odb
+	$(STAGE) flow/recover.tcl
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/recover_apply.log flow/recover_apply.tcl
+	$(PYTHON_EXE) scripts/def_master_diff.py $(RUN)/eco.def $(RUN)/recover.def > $(RUN)/reports/recover_def.rpt
+	cat $(RUN)/reports/recover_def.rpt
+	for mode in func shift flow; do \
+	  MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/recover_check_$$mode.log \
+	    flow/recover_check.tcl || exit 1; \
+	done
+
 # GDS from the routed DEF, with the platform's layer map and the cells' own GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written
 # there. The SRAMs have no layout and stay empty.
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-$(RUN)/final.gds: $(HASH)/final | $(RUN)/eco.odb
+$(RUN)/final.gds: $(HASH)/final | $(RUN)/recover.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(RUN)/final.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(RUN)
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/eco.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(RUN)/recover.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RUN)/final_stream.gds \
 	  -rd tech_file=$(RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(RUN)/logs/final_gds.log 2>&1
 	mv $(RUN)/final_stream.gds $@
-	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/eco.def -rd png_file=$(RUN)/reports/final.png
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(RUN)/recover.def -rd png_file=$(RUN)/reports/final.png
 
 # skew, insertion delay and port registers against the mean arrival
-CLOCK_STAGE ?= eco
+CLOCK_STAGE ?= recover
 clocks: $(RUN)/$(CLOCK_STAGE).odb
 	status=0; for mode in func shift; do \
 	  STAGE=$(CLOCK_STAGE) MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
@@ -181,7 +197,7 @@ clocks: $(RUN)/$(CLOCK_STAGE).odb
 
 # project target checks and hand-off views
 .PHONY: targets views
-TARGETS_DB = $(firstword $(shell ls -t $(RUN)/eco.odb $(RUN)/route.odb $(RUN)/detail.odb 2>/dev/null))
+TARGETS_DB = $(firstword $(shell ls -t $(RUN)/recover.odb $(RUN)/eco.odb $(RUN)/route.odb $(RUN)/detail.odb 2>/dev/null))
 targets:
 	@mkdir -p $(RUN)/logs
 	CHECK_DB=$(TARGETS_DB) CHECK_MODE=func $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
@@ -192,7 +208,7 @@ targets:
 # derated copies of the corner's views; a second session times its clock-to-output
 # tables again at each load, with a second file for min analysis, and finds the limits
 # of its pins; a wrapper around it is then timed arc by arc against the block.
-VIEW_DB ?= $(RUN)/eco.odb
+VIEW_DB ?= $(RUN)/recover.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
 VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads 2 -no_init -exit
 STA ?= sta
@@ -239,19 +255,44 @@ views: $(VIEW_DB)
 	done; exit $$status
 	@cd $(RUN)/views && ls -lL | awk 'NR > 1 {printf "%-32s %12d bytes\n", $$9, $$5}'
 
+# leakage and slack before and after the recovery
+# The leakage takes the workload's activity from the sign-off run's power check, so
+# it follows that run.
+ACTIVITY ?= $(BUILD)/signoff/$(DESIGN)/activity/activity.tcl
+RECOVERY_REPORTS = $(foreach corner,TT SS,leakage:$(1):$(corner):func) \
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,slack:$(1):$(corner):$(mode)))
+.PHONY: recovery-report
+recovery-report: $(RUN)/recover.odb
+	@mkdir -p $(RUN)/reports/recovery
+	@for db in eco recover; do \
+	  status=0; pids=""; \
+	  for report in $(call RECOVERY_REPORTS,$$db); do \
+	    set -- $$(echo $$report | tr : ' '); \
+	    REPORT_DB=$(RUN)/$$2.odb REPORT_SPEF=$(RUN)/$$2.spef REPORT_CORNER=$$3 REPORT_MODE=$$4 \
+	      REPORT_ACTIVITY=$(ACTIVITY) REPORT_OUT=$(RUN)/reports/recovery/$$1_$$2_$$4_$$3.rpt \
+	      $(OPENROAD) -threads 2 -no_init -exit scripts/$${1}_report.tcl \
+	      > $(RUN)/logs/recovery_$$1_$$2_$$4_$$3.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  test $$status -eq 0 || { echo "a leakage or slack report of $$db failed, see $(RUN)/logs/recovery_*.log"; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/recovery_table.py $(RUN)/reports/recovery $(RUN)/reports/recover_choice.rpt \
+	  $(RUN)/reports/recover_flavours.rpt > $(RUN)/reports/recovery.rpt
+	cat $(RUN)/reports/recovery.rpt
+
 # scan shift through every chain of the hand-off netlist
 BREAK_CHAIN ?=
 check-scan-shift:
 	sh tests/scan_shift/run.sh $(RUN)/views/$(DESIGN).v $(RUN)/views/$(DESIGN).scandef $(BUILD)/scan_shift $(BREAK_CHAIN)
 
 # each own check on a broken copy of its input, which it must fail
-check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb
+check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb $(RUN)/recover.odb
 	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(BUILD)/bad_inputs
 
 # The whole sign-off: every stage to GDS, the views, the command and the project's own
 # checks of the final database. Every check runs, and the count of failures decides.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := targets clocks check-four-state check-scan-shift check-bad-inputs
+SIGNOFF_CHECKS := targets clocks recovery-report check-four-state check-scan-shift check-bad-inputs
 .PHONY: signoff check-scan-shift check-bad-inputs
 signoff: $(RUN)/final.gds
 	$(MAKE) --no-print-directory views

@@ -715,6 +715,102 @@ from the lane's output register through the write port's selection to the
 entry flop. The cell area of the file and its worst read and write slack
 are reported from the routed database.
 
+Threshold voltages
+------------------
+
+Three flavours of the kit's cells are used. They share footprints and pins
+and differ only in their implant layers, so a cell can be exchanged for its
+twin of another flavour in the routed database without touching a wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Suffix
+     - Use
+     - ``BUFx2`` leakage, TT
+     - ``BUFx2`` leakage, SS
+   * - RVT
+     - ``_R``
+     - leakage recovery only
+     - 0.14 nW
+     - 1.5 nW
+   * - LVT
+     - ``_L``
+     - synthesis, clock tree, repair
+     - 1.4 nW
+     - 11.1 nW
+   * - SLVT
+     - ``_SL``
+     - setup repair
+     - 13.7 nW
+     - 71.3 nW
+
+SLVT cells may make up at most 28% of the cells. RVT and LVT have no cap.
+
+Synthesis and every repair up to the ECO stage use LVT and SLVT. After the
+ECO stage, the recovery stage exchanges cells for their twins of the next
+higher threshold voltage wherever setup slack allows. SLVT cells go to LVT
+first, because each step cuts a cell's leakage about tenfold and an SLVT
+cell therefore saves ten times as much as an LVT one for the same slack.
+LVT cells, including those just taken from SLVT, then go to RVT. Cells are
+tried in batches from the most slack down, and smaller batches retry the
+cells that a larger one gave back.
+
+The following cells keep their flavour:
+
+- every buffer, inverter and clock gate of the ``clk`` and ``pclk`` trees,
+  dummy loads included, because a swap there moves insertion delay and
+  skew;
+- the SRAM macros, tap and fill cells;
+- any cell on a path whose setup slack at SS would fall under the guard.
+
+A swap is undone where it leaves a cell with less than 3 ps of hold slack at
+FF and less than it had before, where a pin of the net that the cell drives
+passes 90% of the 320 ps slew limit, or where any path through the cell ends
+under the guard. The swaps are chosen in one session of the flow's merged
+constraints, which time the scan paths into SI within the core period as
+well, and made on a fresh copy of the ECO database. The choosing session
+keeps 18 ps rather than 16, because a fresh session after the swaps read
+some paths up to 1.2 ps lower. There the port budgets start at another
+register near the new mean clock arrival, and the clock leaves carry flops
+of the other flavour. The recovered database
+is then checked swap by swap in the func and shift modes and in the merged
+constraints, and its DEF is compared with the ECO stage's, which it may
+differ from only in master names.
+
+Guard
+~~~~~
+
+Every path through a swapped cell must keep at least 16 ps of setup slack
+at SS, 2% of the core period, in both modes and at the ports. The guard is
+the sum of three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+     - Reason
+   * - ECO setup margin
+     - 3
+     - A recovered path ends no closer to failing than a path that the ECO
+       stage repaired.
+   * - Later metal change
+     - 5
+     - Hold at FF moved by 5.3 ps between global route and extraction.
+       Rerouting beside a recovered path in a later metal-only change can
+       move its coupling by as much in the slow direction.
+   * - Higher threshold voltage
+     - 8
+     - The 5% derate was set for LVT and SLVT. At the 0.63 V of SS a cell of
+       higher threshold voltage has less overdrive, so its delay varies more
+       with threshold voltage and with supply drop (up to 3% of the supply).
+       One more percent on a path of a full period is 8 ps.
+
+Hold only gains from slower data paths, but a register's own hold time and
+clock pin load differ between flavours, which the hold rule above covers.
+
 Scan
 ----
 

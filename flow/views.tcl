@@ -10,8 +10,12 @@ set macros {fakeram_256x128 fakeram_256x64}
 proc corner_libraries {view} {
   global platform macros
   set files {}
-  foreach vt {LVT SLVT} {
-    lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${view}_nldm_2*.lib*]]
+  # The kit has a second, later SIMPLE file for RVT at FF. The first of each group is
+  # the release that the flow and sign-off read.
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_2*.lib*]] 0]
+    }
   }
   foreach macro $macros {
     lappend files $platform/lib/NLDM/$macro.lib
@@ -64,7 +68,7 @@ if {$step eq "derated"} {
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macros {

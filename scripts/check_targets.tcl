@@ -17,20 +17,23 @@ if {![file exists $database]} {
   exit 1
 }
 read_db $database
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cell count and threshold voltage mix
 set cells 0
 set slvt 0
+set flavours {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $inst]} continue
   incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
   }
 }
+set slvt [dict get $flavours SL]
 # the specification's corrected estimate at 2 segments (Sizing)
 set estimate 70000
 set over [expr {100.0 * ($cells - $estimate) / $estimate}]
@@ -38,6 +41,8 @@ check placed_cells [expr {$cells > 0 && $over <= 10.0}] \
   [format "%d cells, %+.1f%% against the estimate of %d, at most +10%%" $cells $over $estimate]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 check slvt_share [expr {$cells > 0 && $share <= 28.0}] [format "%.1f%% SLVT (%d cells), at most 28%%" $share $slvt]
+puts [format "flavours: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" {*}[lmap flavour {R L SL} {
+  expr {$cells ? 100.0 * [dict get $flavours $flavour] / $cells : 0}}]]
 
 # accumulator file in its fence
 set prefix u_correlator/u_accumulator_file/

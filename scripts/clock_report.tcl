@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db $run/$stage.odb
+source [file join [file dirname [info script]] .. flow rvt.tcl]
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints ssbs_$mode.sdc]
 flow_settings

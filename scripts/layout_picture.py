@@ -22,9 +22,11 @@ view.load_layout(def_file, options, False)
 view.max_hier()
 layout = view.cellview(0).layout()
 
-# LVT cells grey, SLVT cells orange, macros blue, supply straps and blockages outlined
+# RVT cells teal, LVT cells grey, SLVT cells orange, macros blue, supply straps and
+# blockages outlined
 # (cell outlines are left out, since at this size they hide the cells)
 shown = [
+    ("RVTN.OBS", 0x40a0a0, 0x40a0a0, 0),
     ("LVTN.OBS", 0xb0b0b0, 0xb0b0b0, 0),
     ("SLVTN.OBS", 0xf08020, 0xf08020, 0),
     ("M4.OBS", 0x3060c0, 0x3060c0, 0),

@@ -14,9 +14,9 @@ if {$target eq "block"} {
   # The kit's SIMPLE libraries carry timing groups on output ports, so that warning is
   # muted while they load.
   suppress_msg 1212
-  foreach vt {LVT SLVT} {
-    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-      read_liberty $file
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
     }
   }
   unsuppress_msg 1212

@@ -18,9 +18,9 @@ set loads $::env(PROBE_LOADS)
 set reread $::env(PROBE_REREAD)
 
 suppress_msg 1212
-foreach vt {LVT SLVT} {
-  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $file
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
   }
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {

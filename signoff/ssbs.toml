@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "eco"
+stage = "recover"
 
 [files]
 synth = "build/ssbs/synth.v"
@@ -17,6 +17,12 @@ sdc = ["constraints/ssbs_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssbs_shift.sdc"]
+
+# leakage at TT on the workload after the threshold-voltage recovery of release 1.3,
+# SRAM macros included
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.815
 
 [[macro]]
 name = "fakeram_256x128"

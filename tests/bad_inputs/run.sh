@@ -366,6 +366,57 @@ model_edit_case views_model_table_point 'm_axis_llr_tdata[0] max_clock_to_output
 # an output allowed 10 fF more than its driver can take
 model_edit_case views_model_load_limit 'irq max_capacitance - -' irq - max_capacitance 10
 
+# recovered DEF with one cell moved by a site
+# The unedited pair must pass the same comparison, so the catch is the move alone.
+start_case recover_def_moved
+if [ ! -s "$input/eco.def" ] || [ ! -s "$input/recover.def" ]; then
+  miss recover_def_moved "no eco.def or recover.def in $input"
+elif ! python3 "$root/scripts/def_master_diff.py" "$input/eco.def" "$input/recover.def" > "$folder/reference.log" 2>&1; then
+  miss recover_def_moved "the unedited pair fails too, see $folder/reference.log"
+else
+  awk '!moved && /_ASAP7_75t_/ && !/FILLER|TAPCELL/ && match($0, /PLACED \( [0-9]+/) {
+    x = substr($0, RSTART + 9, RLENGTH - 9)
+    $0 = substr($0, 1, RSTART + 8) (x + 54) substr($0, RSTART + RLENGTH)
+    moved = 1
+  } { print }' "$input/recover.def" > "$folder/recover.def"
+  if python3 "$root/scripts/def_master_diff.py" "$input/eco.def" "$folder/recover.def" > "$folder/check.log" 2>&1; then
+    miss recover_def_moved "the comparison passed"
+  elif ! grep -q "differs beyond the master" "$folder/check.log"; then
+    miss recover_def_moved "$(head -1 "$folder/check.log")"
+  else
+    catch recover_def_moved "$(head -1 "$folder/check.log")"
+  fi
+fi
+end_case recover_def_moved
+
+# recovered database with one swap on the worst path
+# The stage's own check of the unedited database must have passed in func mode.
+start_case recover_guard_breach
+if ! grep -q "under the 16.0 ps guard 0$" "$input/reports/recover_check_func.rpt" 2>/dev/null; then
+  miss recover_guard_breach "no passing func check of the unedited database in $input/reports"
+else
+  cp "$input/recover_swaps.txt" "$folder/recover_swaps.txt"
+  ln -s "$input/recover.spef" "$folder/recover.spef"
+  ROOT=$root BREAK_INPUT=$input/recover.odb BREAK_SPEF=$input/recover.spef BREAK_OUTPUT=$folder/recover.odb \
+    BREAK_SWAPS=$folder/recover_swaps.txt RUN_DIR=$folder \
+    "$openroad" -threads "$threads" -no_init -exit "$here/guard_breach.tcl" > "$folder/prepare.log" 2>&1
+  if [ $? -ne 0 ] || ! grep -q "^edited guard_breach: " "$folder/prepare.log"; then
+    miss recover_guard_breach "the edit crashed, see $folder/prepare.log"
+  else
+    sed -n 's/^edited guard_breach: /  edit: /p' "$folder/prepare.log"
+    victim=$(sed -n 's/^edited guard_breach: \([^ ]*\) .*/\1/p' "$folder/prepare.log")
+    if RUN_DIR=$folder MODE=func "$openroad" -threads "$threads" -no_init -exit \
+        "$root/flow/recover_check.tcl" > "$folder/check.log" 2>&1; then
+      miss recover_guard_breach "the guard check passed"
+    elif ! grep -qF "  $victim " "$folder/check.log"; then
+      miss recover_guard_breach "the check failed, but not at $victim"
+    else
+      catch recover_guard_breach "$(grep -F "  $victim " "$folder/check.log" | head -1 | sed 's/^ *//')"
+    fi
+  fi
+fi
+end_case recover_guard_breach
+
 printf '\n%-30s %5s%s\n' case seconds "$times"
 if [ $missed -ne 0 ]; then
   echo "$missed cases did not fail"

@@ -82,11 +82,12 @@ awk -v chains=$chains -v lengths="$build/chain_lengths.hex" -v members="$build/c
 ' "$scandef" || fail "scan DEF not readable as $chains chains: $scandef"
 
 # cell models
-# The kit ships typical RVT models only, so the L and SL cells are renamed copies, with
-# fill and tap cells from the flow's empty.v. Icarus prints a "sorry" for the
-# edge-sensitive ifnone paths of DFFASRHQNx1, which the netlist does not use.
+# The kit ships typical RVT models only, so the R cells use them as they are and the L
+# and SL cells renamed copies, with fill and tap cells from the flow's empty.v. Icarus
+# prints a "sorry" for the edge-sensitive ifnone paths of DFFASRHQNx1, which the
+# netlist does not use.
 models=""
-for vt in L SL; do
+for vt in R L SL; do
   for group in AO INVBUF OA SIMPLE SEQ; do
     kit_file=$(ls "$kit"/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -n 1)
     [ -n "$kit_file" ] || fail "no kit model file for $group in $kit"
