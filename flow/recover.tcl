@@ -39,26 +39,7 @@ set choice_guard [expr {$guard + 2.0}]
 set hold_margin 3.0
 set slew_share 0.9
 
-# clock tree cells
-set tree {}
-foreach port {clk pclk} {
-  set pending [list [[$block findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(ICG|BUF|INV)} $master] || [dict exists $tree [$inst getName]]} continue
-      dict set tree [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-}
+set tree [clock_tree_cells]
 puts "recover: [dict size $tree] clock tree cells keep their flavour"
 
 # candidates

@@ -18,6 +18,7 @@ proc routed_nets {} {
 }
 
 set routed [routed_nets]
+set tree [clock_tree_cells]
 global_route -start_incremental
 set input [open $run/recover_swaps.txt]
 set count 0
@@ -32,6 +33,9 @@ while {[gets $input line] >= 0} {
   regsub {_(R|L|SL)$} $master {} new_base
   if {$old_base ne $new_base} {
     error "recover: $name would change footprint from [[$inst getMaster] getName] to $master"
+  }
+  if {[dict exists $tree $name]} {
+    error "recover: $name is a clock tree cell and keeps its flavour"
   }
   $inst swapMaster $new
   incr count
