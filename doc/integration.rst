@@ -13,10 +13,12 @@ contain.
 Limits quoted here are the specification's. Measured figures come from the
 release 1.0 build, a clean build of commit a92f328. Some were read from an
 earlier build of the same stage inputs, whose routed DEF and ECO are
-identical. The timing models and their comparison with the block come from
-the release 1.2 build, a clean build of commit c426708, which has the same
-layout as releases 1.0 and 1.1 and differs from them only in the Liberty
-models (runs/release_1_1.rst, runs/release_1_2.rst). Each figure names the
+identical. Release 1.3 changed only the masters of standard cells after the
+ECO, to twins of the same footprint, so pins, straps, outline and wires are
+those of release 1.0. Power, leakage, the port hold times of the models and
+the model accuracy come from the release 1.3 build, a clean build of commit
+@COMMIT@; its sign-off slack and clock figures are in runs/release_1_3.rst.
+Other figures name the build that they were measured on. Each names the
 report or run that gave it.
 
 Outline
@@ -729,6 +731,47 @@ FLOATING, in a PARTITION named after its clock with its length as MAXBITS.
 A chip-level reorder may move flops only within a segment, or between
 segments of one partition, and must keep each lockup latch between its two
 segments.
+
+Power and leakage
+-----------------
+
+Release 1.3 exchanges cells off the critical paths for twins of a higher
+threshold voltage ("Llanfyllin-SSBS specification", section "Threshold
+voltages"). The block then holds 80.3% RVT, 18.2% LVT and 1.5% SLVT cells.
+The figures below come from the release 1.3 build. The sign-off power check
+runs at TT on the workload test, and ``make recovery-report`` gives the
+leakage at TT and SS from the same activity (runs/release_1_3.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power at TT, sign-off (estimate)
+     - 53.08 mW
+     - @POWER@ mW
+   * - Leakage at TT, sign-off (estimate)
+     - 0.971 mW
+     - @LEAKAGE@ mW
+   * - Standard-cell leakage at TT
+     - 0.197 mW
+     - 0.042 mW
+   * - Standard-cell leakage at SS
+     - 1.480 mW
+     - 0.383 mW
+   * - SRAM leakage, typical view at every corner (estimate)
+     - 0.773 mW
+     - 0.773 mW
+
+Of the standard-cell leakage at SS, 0.076 mW is the clock tree, which keeps
+its flavour, 0.070 mW the registers and 0.235 mW the other logic. The
+sign-off power includes the assumed macro power, 2.5 mW for each
+``fakeram_256x64`` and 4 mW for each ``fakeram_256x128``, and the SRAM
+leakage of their Liberty view, so the power, the leakage at TT and the SRAM
+leakage are estimates. The standard-cell figures rest on the kit's Liberty
+alone. The project's sign-off configuration holds the leakage at TT to at
+most 0.816 mW.
 
 Estimates
 ---------

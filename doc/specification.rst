@@ -762,6 +762,9 @@ The following cells keep their flavour:
 - every buffer, inverter and clock gate of the ``clk`` and ``pclk`` trees,
   dummy loads included, because a swap there moves insertion delay and
   skew;
+- every cell on the net of a block pin, among them the port buffers, so
+  that the drive of the outputs, the load limits and the arcs of the timing
+  models stay as they were;
 - the SRAM macros, tap and fill cells;
 - any cell on a path whose setup slack at SS would fall under the guard.
 

@@ -42,9 +42,20 @@ set slew_share 0.9
 set tree [clock_tree_cells]
 puts "recover: [dict size $tree] clock tree cells keep their flavour"
 
+# Cells on the nets of the block's pins keep their flavour too, so that the drive of
+# the outputs, the load limits and the arcs of the timing models stay as released. An
+# RVT output buffer brought each output's load limit from about 50.8 to 41.1 fF.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict set port_cells [[$iterm getInst] getName] 1
+  }
+}
+puts "recover: [dict size $port_cells] cells on the nets of the pins keep their flavour"
+
 # candidates
-# Every logic cell, register and hold buffer outside the clock tree whose twin of the
-# next higher threshold voltage exists.
+# Every other logic cell, register and hold buffer.
 proc flavour {master} {
   regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> suffix
   return $suffix
@@ -59,6 +70,7 @@ set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical $inst] || [dict exists $tree [$inst getName]]} continue
+  if {[dict exists $port_cells [$inst getName]]} continue
   if {[$master getType] ne "CORE" || [flavour $master] ni {L SL}} continue
   lappend candidates $inst
 }
@@ -259,6 +271,7 @@ foreach inst $candidates {
 
 set out [open $reports/recover_choice.rpt w]
 puts $out "clock_tree_cells [dict size $tree]"
+puts $out "port_cells [dict size $port_cells]"
 puts $out "candidates [llength $candidates]"
 foreach change {{SL to L} {SL to R} {L to R}} {
   puts $out "swaps_[string map {{ } _} $change] [expr {[dict exists $changes $change] ? [dict get $changes $change] : 0}]"

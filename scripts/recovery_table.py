@@ -79,6 +79,7 @@ def main(folder, choice_path, flavours_path):
     lines.append(f"{'candidates left SLVT by the guard':44s} {value(choice, 'candidates_end_SL', choice_path):12.0f}")
     lines.append(f"{'candidates left LVT by the guard':44s} {value(choice, 'candidates_end_L', choice_path):12.0f}")
     lines.append(f"{'clock tree cells, flavour kept':44s} {value(choice, 'clock_tree_cells', choice_path):12.0f}")
+    lines.append(f"{'cells on the nets of the pins, flavour kept':44s} {value(choice, 'port_cells', choice_path):12.0f}")
 
     if not os.path.isfile(flavours_path):
         sys.exit(f"missing report {flavours_path}")

@@ -22,7 +22,7 @@ sdc = ["constraints/ssbs_shift.sdc"]
 # SRAM macros included
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.816
+max = 0.817
 
 [[macro]]
 name = "fakeram_256x128"

@@ -10,11 +10,17 @@ set ::clock_tree_built 1
 read_sdc [file join $::env(ROOT) constraints ssbs_func.sdc]
 set_propagated_clock [all_clocks]
 
-set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] 0]
+set path_end ""
+foreach candidate [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+  if {$path_end eq "" || [$candidate slack] < [$path_end slack]} {
+    set path_end $candidate
+  }
+}
 set victim ""
 foreach pin [[$path_end path] pins] {
+  if {[sta::is_clock $pin] || ![$pin is_driver]} continue
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst eq "NULL" || ![$pin is_driver]} continue
+  if {$inst eq "NULL"} continue
   set master [[$inst getMaster] getName]
   if {[regsub {_(L|SL)$} $master _R twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
     set victim $inst

@@ -12,63 +12,52 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout after the ECO stage (release 1.0, build of commit a92f328, the
-same in releases 1.1 and 1.2),
-with fill: LVT cells grey, SLVT cells orange, SRAM macros blue, M8 and M9
-supply straps, soft blockages green. Drawn by `scripts/layout_picture.py`
-from the final DEF.
+Routed layout after the leakage recovery (release 1.3, build of commit
+@COMMIT@), with fill: RVT cells teal, LVT cells grey, SLVT cells orange,
+SRAM macros blue, M8 and M9 supply straps, soft blockages green. Fill cells
+keep the flavour that they were given at routing, which is why long orange
+and grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Status
 
-Release 1.2 is signed off. It is a clean clone of commit c426708 with an
-empty `build/`, which ran `make signoff` at 8 threads in 1 h 35 min: every
+Release 1.3 is signed off. It is a clean clone of commit @COMMIT@ with an
+empty `build/`, which ran `make signoff` at 8 threads in @TOTAL@: every
 stage to the GDS, the views with their read-back and model comparison,
-`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed`, and the
-project's own checks, `6 passed, 0 failed`. `signoff run signoff/ssbs.toml
---release` on that build ended `SIGNOFF PASS ssbs: 29 passed` (runs/release_1_2.rst). The
-figures below come from that build.
+`signoff run signoff/ssbs.toml`, which ended `@SIGNOFF@`, and the
+project's own checks, `@OWN@`. `signoff run signoff/ssbs.toml --release` on
+that build ended `@RELEASE@` (runs/release_1_3.rst). The figures below come
+from that build unless their source says otherwise.
 
-Release 1.2 corrects the clock-to-output tables of the Liberty models and
-gives their pins limits; nothing else changes. Every stage up to the ECO,
-the routed DEF, the ECO swaps and every figure of the targets table below
-are those of releases 1.0 and 1.1. `write_timing_model` sets a load on each
-output at each table point, and OpenSTA then drops the output net's SPEF
-parasitics, so the release 1.1 tables were right only near the 10 fF at
-which they were compared: at 46.08 fF their maximum delays were up to 5.8 ps
-short. Release 1.2 times every table point again in a session of its own,
-reading the port nets' SPEF anew after each load change, and adds
-`max_capacitance` on the outputs and `max_transition` on the inputs from the
-kit's limits. `make views` compares the models at eleven loads and compares
-the limits; all four models agree with the block within 1 ps or 1%, or are
-pessimistic (doc/integration.rst, "Liberty model accuracy";
-runs/release_1_2.rst).
+Release 1.3 recovers leakage. A new stage after the ECO exchanges cells for
+their twins of the next higher threshold voltage on the routed database
+wherever every path through the cell keeps 16 ps of setup slack at SS
+(specification, "Threshold voltages"): 3,912 SLVT cells went to LVT, 5,833
+SLVT and 50,684 LVT cells to RVT. The routed DEF differs from the ECO
+stage's only in those master names, and the 1,793 clock tree cells keep
+their flavour. Standard-cell leakage fell from 0.197 to 0.042 mW at TT
+(-78.8%) and from 1.480 to 0.383 mW at SS (-74.1%); the sign-off power at TT
+fell from 53.08 to @POWER@ mW, and its leakage, with the SRAM macros' 0.773
+mW, from 0.971 to @LEAKAGE@ mW, which the project's sign-off configuration
+now holds as a goal (at most 0.816 mW). Setup at SS improved from +3.1 to
+@WNS@ ps and hold at FF from +1.3 to @HOLD@ ps. The four Liberty models were
+written and compared again on the recovered database and pass.
 
 | Release | Commit | Changes |
 | --- | --- | --- |
 | 1.0 | a92f328 | first sign-off |
 | 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
 | 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
+| 1.3 | @COMMIT@ | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
 
-Release 1.1 is a clean clone of commit 1d972a4, which ran `make signoff` in
-1 h 10 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `6 passed, 0
+Release 1.2 is a clean clone of commit c426708, which ran `make signoff` in
+1 h 35 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `6 passed, 0
 failed`); `signoff run --release` on it ended `SIGNOFF PASS ssbs: 29
-passed` (runs/release_1_1.rst).
-
-Release 1.0 is signed off. A clean clone of commit a92f328 with an empty
-`build/` ran `make signoff` at 8 threads in 1 h 51 min: every stage from
-synthesis to the ECO, GDS, the hand-off views with their read-back,
-`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 28 passed`,
-and the project's own checks (targets, clocks, four-state, scan shift, bad
-inputs), which all passed (runs/release_1_0.rst). Before its sign-off step
-the clone took the commits up to 0dfb3bc, which change only documents,
-runs/signoff.csv and signoff/pending. In the project's checkout, on that
-build, `signoff run signoff/ssbs.toml --release` ended `SIGNOFF PASS ssbs: 29 passed`. An
-earlier build of the same stage inputs (stages before the ECO from commit
-e4e935d) gave the same routed DEF and the same ECO swaps, and its runs with
-`--record` and `--release` ended `SIGNOFF PASS ssbs: 28 passed` and
-`29 passed`. The RTL is that of commit 1fd513d. Every figure of the table
-below is the same in the release 1.0, 1.1 and 1.2 builds, unless the source says
-otherwise.
+passed` (runs/release_1_2.rst). It corrected the clock-to-output tables of
+the Liberty models and gave their pins limits. Release 1.1 is a clean clone
+of commit 1d972a4 (runs/release_1_1.rst), and release 1.0 a clean clone of
+commit a92f328 (runs/release_1_0.rst), the first sign-off. The RTL is that
+of commit 1fd513d, and every stage up to the ECO is the same in all four
+releases.
 
 Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
 set by the first stage of the core reset synchronizer, which hangs on an
