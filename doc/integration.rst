@@ -737,7 +737,7 @@ Power and leakage
 
 Release 1.3 exchanges cells off the critical paths for twins of a higher
 threshold voltage ("Llanfyllin-SSBS specification", section "Threshold
-voltages"). The block then holds 80.3% RVT, 18.2% LVT and 1.5% SLVT cells.
+voltages"). The block then holds @RVT_PCT@ RVT, @LVT_PCT@ LVT and @SLVT_PCT@ SLVT cells.
 The figures below come from the release 1.3 build. The sign-off power check
 runs at TT on the workload test, and ``make recovery-report`` gives the
 leakage at TT and SS from the same activity (runs/release_1_3.rst).
@@ -756,22 +756,22 @@ leakage at TT and SS from the same activity (runs/release_1_3.rst).
      - @LEAKAGE@ mW
    * - Standard-cell leakage at TT
      - 0.197 mW
-     - 0.042 mW
+     - @STD_TT@ mW
    * - Standard-cell leakage at SS
      - 1.480 mW
-     - 0.383 mW
+     - @STD_SS@ mW
    * - SRAM leakage, typical view at every corner (estimate)
      - 0.773 mW
      - 0.773 mW
 
-Of the standard-cell leakage at SS, 0.076 mW is the clock tree, which keeps
-its flavour, 0.070 mW the registers and 0.235 mW the other logic. The
+Of the standard-cell leakage at SS, @CT_SS@ mW is the clock tree, which keeps
+its flavour, @REG_SS@ mW the registers and @OTHER_SS@ mW the other logic. The
 sign-off power includes the assumed macro power, 2.5 mW for each
 ``fakeram_256x64`` and 4 mW for each ``fakeram_256x128``, and the SRAM
 leakage of their Liberty view, so the power, the leakage at TT and the SRAM
 leakage are estimates. The standard-cell figures rest on the kit's Liberty
 alone. The project's sign-off configuration holds the leakage at TT to at
-most 0.816 mW.
+most 0.817 mW.
 
 Estimates
 ---------

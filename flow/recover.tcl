@@ -47,7 +47,7 @@ puts "recover: [dict size $tree] clock tree cells keep their flavour"
 # RVT output buffer brought each output's load limit from about 50.8 to 41.1 fF.
 set port_cells {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] eq "NULL"} continue
+  if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach iterm [[$bterm getNet] getITerms] {
     dict set port_cells [[$iterm getInst] getName] 1
   }
@@ -75,6 +75,15 @@ foreach inst [$block getInsts] {
   lappend candidates $inst
 }
 puts "recover: [llength $candidates] candidate cells"
+set logic 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![is_physical $inst]} {
+    incr logic
+  }
+}
+if {[llength $candidates] < 0.5 * $logic} {
+  error "recover: only [llength $candidates] candidates among $logic cells"
+}
 
 # worst slack of every path through a cell, in ps
 # Cells are found through the timer's own instances, because names such as

@@ -178,3 +178,15 @@ Overflow and DRC count are given once the design is routed.
      - 9,495
      - 70,379
      - release_1_2.rst
+   * - release 1.3
+     - @COMMIT@, clean clone
+     - every stage, leakage recovery, views, whole sign-off run, own checks,
+       PASS
+     - @WNS@ (sign-off)
+     - 0
+     - @HOLD@ func and shift
+     - 0
+     - 0
+     - 9,495
+     - 70,379
+     - release_1_3.rst

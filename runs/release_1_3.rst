@@ -88,7 +88,7 @@ chosen swaps on a fresh copy of ``eco.odb``, and
 ``flow/recover_check.tcl`` then checks every swap in a fresh session of
 each of the func, shift and merged constraints.
 
-Three things met on the way shaped the stage:
+Four things met on the way shaped the stage:
 
 - After a few batches ``sta::worst_slack`` gave -779.58 ps, while
   ``find_timing_paths`` found no failing path. The worst vertex it kept was
@@ -105,6 +105,12 @@ Three things met on the way shaped the stage:
   names and took the 85 ``CKINVDC`` dummy loads for logic, which it sent to
   RVT. Every cell on a clock net other than a register, latch or SRAM now
   belongs to the tree, and the apply step refuses a swap there.
+- A development build of that version passed sign-off, but its timing
+  models gave every output a load limit of about 41.1 fF against 50.8 fF in
+  release 1.2, because the output buffers had gone to RVT, and the bad-input
+  case on the models' 46.08 fF table point no longer applied. Every cell on
+  the net of a block pin now keeps its flavour, so that the pins' drive,
+  load limits and model arcs stay as they were.
 
 Batches of 20 for LVT to RVT took 13 minutes for 1,024 more RVT cells, about
 0.5% of the standard-cell leakage, so LVT stops at batches of 200; SLVT,

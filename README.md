@@ -31,14 +31,15 @@ from that build unless their source says otherwise.
 Release 1.3 recovers leakage. A new stage after the ECO exchanges cells for
 their twins of the next higher threshold voltage on the routed database
 wherever every path through the cell keeps 16 ps of setup slack at SS
-(specification, "Threshold voltages"): 3,912 SLVT cells went to LVT, 5,833
-SLVT and 50,684 LVT cells to RVT. The routed DEF differs from the ECO
-stage's only in those master names, and the 1,793 clock tree cells keep
-their flavour. Standard-cell leakage fell from 0.197 to 0.042 mW at TT
-(-78.8%) and from 1.480 to 0.383 mW at SS (-74.1%); the sign-off power at TT
+(specification, "Threshold voltages"): @SL_L@ SLVT cells went to LVT, @SL_R@
+SLVT and @L_R@ LVT cells to RVT. The routed DEF differs from the ECO
+stage's only in those master names. The 1,793 clock tree cells and the
+cells on the pins' nets keep their flavour, so the drive and load limits of
+the pins stay as they were. Standard-cell leakage fell from 0.197 to @STD_TT@ mW at TT
+(@STD_TT_PCT@) and from 1.480 to @STD_SS@ mW at SS (@STD_SS_PCT@); the sign-off power at TT
 fell from 53.08 to @POWER@ mW, and its leakage, with the SRAM macros' 0.773
 mW, from 0.971 to @LEAKAGE@ mW, which the project's sign-off configuration
-now holds as a goal (at most 0.816 mW). Setup at SS improved from +3.1 to
+now holds as a goal (at most 0.817 mW). Setup at SS improved from +3.1 to
 @WNS@ ps and hold at FF from +1.3 to @HOLD@ ps. The four Liberty models were
 written and compared again on the recovered database and pass.
 
