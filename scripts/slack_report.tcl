@@ -286,6 +286,23 @@ report_checks -path_delay min -format full_clock_expanded -digits 3
 puts $out [string trimright [sta::redirect_string_end]]
 puts $out ""
 
+# REPORT_PATHS_TO, if set, lists endpoint pins whose worst setup path is
+# printed too, with each pin's load and slew, to compare one path between
+# two databases.
+if {[info exists ::env(REPORT_PATHS_TO)] && $::env(REPORT_PATHS_TO) ne ""} {
+  foreach name $::env(REPORT_PATHS_TO) {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "REPORT_PATHS_TO names $name, which is no pin"
+    }
+    puts $out "setup path to $name"
+    sta::redirect_string_begin
+    report_checks -path_delay max -to $pin -fields {cap slew} -format full_clock_expanded -digits 3
+    puts $out [string trimright [sta::redirect_string_end]]
+    puts $out ""
+  }
+}
+
 puts $out [format "setup_wns_ps %.3f" $setup_wns]
 puts $out [format "setup_tns_ps %.3f" $setup_tns]
 puts $out [format "hold_wns_ps %.3f" $hold_wns]
