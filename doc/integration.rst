@@ -17,7 +17,7 @@ identical. Release 1.3 changed only the masters of standard cells after the
 ECO, to twins of the same footprint, so pins, straps, outline and wires are
 those of release 1.0. Power, leakage, the port hold times of the models and
 the model accuracy come from the release 1.3 build, a clean build of commit
-@COMMIT@; its sign-off slack and clock figures are in runs/release_1_3.rst.
+615a738; its sign-off slack and clock figures are in runs/release_1_3.rst.
 Other figures name the build that they were measured on. Each names the
 report or run that gave it.
 
@@ -594,11 +594,15 @@ same clock edge as the block's registers. The chip's clock tree must balance
 them against the block's insertion delay, which the Liberty models give as
 their clock tree paths. Any imbalance comes out of the external budget for
 setup and out of the hold margin for hold. Measured from the clock pin, the
-func models of the release 1.1 and 1.2 builds ask for hold times of up to 224.7 ps at
-SS (``m_axis_llr_tready``) and 142.8 ps at FF (``crc_valid``) on the ``clk``
-inputs, and up to 137.3 ps at SS and 92.6 ps at FF on the APB inputs
-(``apb_pwdata[19]``). In the shift models ``scan_in`` asks for up to 242.1 ps
-at SS and 146.4 ps at FF. The models carry the block's 5% derates (see
+func models of the release 1.3 build ask for hold times of up to 214.7 ps at
+SS (``m_axis_llr_tready``) and 134.2 ps at FF (``crc_valid``) on the ``clk``
+inputs, and up to 123.7 ps at SS and 86.1 ps at FF on the APB inputs
+(``apb_pwdata[19]``). In the shift models ``scan_in`` asks for up to 231.1 ps
+at SS and 143.2 ps at FF (``scan_in[5]``). These are the largest values of
+the ``hold_rising`` tables in the models' max files, as
+``scripts/model_holds.py`` prints them. The integration notes of releases 1.1
+and 1.2 gave 224.7, 142.8, 137.3, 92.6, 242.1 and 146.4 ps. The recovery put
+slower cells on the input paths, which lowers the hold that they need. The models carry the block's 5% derates (see
 "Liberty model accuracy"), so chip timing must not derate the block's arcs
 again.
 
@@ -721,7 +725,10 @@ chains in 1,295 shift cycles, with each chain's length taken from the scan
 DEF as its flop count. That simulation has no delays.
 
 In the release 1.0 build the shift mode closed with +538.2 ps of setup slack
-at SS and +4.8 ps of hold slack at SS and +1.3 ps at FF (sign-off run).
+at SS and +4.8 ps of hold slack at SS and +1.3 ps at FF (sign-off run). In
+the release 1.3 build, after the leakage recovery, it closed with +451.1 ps
+of setup slack at SS and +20.7 ps of hold slack at SS and +5.7 ps at FF, and
+the scan shift simulation again passed all 12 chains in 1,295 shift cycles.
 
 The scan DEF (``ssbs.scandef``) lists 17 segments. Chains 0 to 6 are one
 segment each (``chain_<n>_clk``). Chains 7 to 11 are two segments each,
@@ -737,7 +744,7 @@ Power and leakage
 
 Release 1.3 exchanges cells off the critical paths for twins of a higher
 threshold voltage ("Llanfyllin-SSBS specification", section "Threshold
-voltages"). The block then holds @RVT_PCT@ RVT, @LVT_PCT@ LVT and @SLVT_PCT@ SLVT cells.
+voltages"). The block then holds 79.8% RVT, 18.7% LVT and 1.5% SLVT cells.
 The figures below come from the release 1.3 build. The sign-off power check
 runs at TT on the workload test, and ``make recovery-report`` gives the
 leakage at TT and SS from the same activity (runs/release_1_3.rst).
@@ -750,23 +757,24 @@ leakage at TT and SS from the same activity (runs/release_1_3.rst).
      - Release 1.3
    * - Power at TT, sign-off (estimate)
      - 53.08 mW
-     - @POWER@ mW
+     - 52.35 mW
    * - Leakage at TT, sign-off (estimate)
      - 0.971 mW
-     - @LEAKAGE@ mW
+     - 0.816 mW
    * - Standard-cell leakage at TT
      - 0.197 mW
-     - @STD_TT@ mW
+     - 0.042 mW
    * - Standard-cell leakage at SS
      - 1.480 mW
-     - @STD_SS@ mW
+     - 0.387 mW
    * - SRAM leakage, typical view at every corner (estimate)
      - 0.773 mW
      - 0.773 mW
 
-Of the standard-cell leakage at SS, @CT_SS@ mW is the clock tree, which keeps
-its flavour, @REG_SS@ mW the registers and @OTHER_SS@ mW the other logic. The
-sign-off power includes the assumed macro power, 2.5 mW for each
+Of the standard-cell leakage at SS, 0.076 mW is the clock tree, which keeps
+its flavour, 0.071 mW the registers, 0.003 mW the hold buffers and 0.237 mW
+the other logic. The sign-off power includes the assumed macro power,
+2.5 mW for each
 ``fakeram_256x64`` and 4 mW for each ``fakeram_256x128``, and the SRAM
 leakage of their Liberty view, so the power, the leakage at TT and the SRAM
 leakage are estimates. The standard-cell figures rest on the kit's Liberty
@@ -1005,10 +1013,10 @@ output is listed in the report and not judged, since the model forbids that
 load. ``make views`` then fails on any failing arc. The reports are
 ``views/ssbs_<mode>_<corner>_model_check.rpt``.
 
-In the release 1.2 build all four models pass (5,175 arcs in func SS, 5,667
+In the release 1.3 build all four models pass (5,175 arcs in func SS, 5,667
 in func FF, 5,415 in shift SS and 5,931 in shift FF; at SS 984 and 1,032
 clock-to-output arcs lie above the load limit and are not judged, at FF 492
-and 516; runs/release_1_2.rst). The table gives the worst optimism of each
+and 516; runs/release_1_3.rst). The table gives the worst optimism of each
 kind of arc by port group, in ps (fF for the output load limit). A negative
 value means that the model is pessimistic at every arc of the row. It is
 generated: ``python3 scripts/model_table.py build/ssbs/views`` prints it from
@@ -1025,15 +1033,15 @@ the four reports.
      - shift FF
    * - RE input
      - setup
-     - -0.26
-     - -0.09
-     - -0.26
-     - -0.09
+     - -0.25
+     - -0.10
+     - -0.25
+     - -0.10
    * - RE input
      - hold
-     - -0.36
+     - -0.37
      - -0.16
-     - -0.36
+     - -0.37
      - -0.16
    * - RE input
      - max clock to output
@@ -1061,21 +1069,21 @@ the four reports.
      - 0.00
    * - decoder
      - setup
-     - -0.45
-     - -0.29
-     - -0.45
-     - -0.29
+     - -0.48
+     - -0.30
+     - -0.48
+     - -0.30
    * - decoder
      - hold
-     - -0.38
+     - -0.45
      - -0.25
-     - -0.38
+     - -0.45
      - -0.25
    * - decoder
      - max clock to output
-     - +2.19
+     - +2.18
      - +2.17
-     - +2.19
+     - +2.18
      - +2.17
    * - decoder
      - min clock to output
@@ -1097,9 +1105,9 @@ the four reports.
      - 0.00
    * - status
      - max clock to output
+     - +0.55
      - +0.56
-     - +0.56
-     - +0.56
+     - +0.55
      - +0.56
    * - status
      - min clock to output
@@ -1122,9 +1130,9 @@ the four reports.
    * - interrupt
      - min clock to output
      - +0.01
-     - +0.02
      - +0.01
-     - +0.02
+     - +0.01
+     - +0.01
    * - interrupt
      - output load limit
      - 0.00
@@ -1133,16 +1141,16 @@ the four reports.
      - 0.00
    * - APB
      - setup
-     - -0.15
-     - -0.08
+     - -0.18
      - -0.14
-     - -0.08
+     - -0.18
+     - -0.14
    * - APB
      - hold
-     - -0.14
-     - -0.18
-     - -0.14
-     - -0.18
+     - -0.11
+     - -0.19
+     - -0.11
+     - -0.19
    * - APB
      - max clock to output
      - +0.57
@@ -1169,21 +1177,21 @@ the four reports.
      - 0.00
    * - scan
      - setup
-     - -0.14
-     - -0.04
-     - -0.14
-     - -0.04
-   * - scan
-     - hold
-     -
-     -
-     - -0.31
+     - -0.07
+     - -0.10
+     - -0.07
      - -0.10
    * - scan
+     - hold
+     -
+     -
+     - -0.20
+     - -0.17
+   * - scan
      - max clock to output
-     - -276.47
-     - -165.94
-     - +0.53
+     - -276.42
+     - -165.90
+     - +0.52
      - +0.53
    * - scan
      - min clock to output
@@ -1205,10 +1213,10 @@ the four reports.
      - 0.00
    * - resets
      - setup
-     - -0.13
-     - -0.03
-     - -0.13
-     - -0.03
+     - -0.06
+     - -0.04
+     - -0.06
+     - -0.04
    * - resets
      - input transition limit
      - 0.00
@@ -1218,9 +1226,9 @@ the four reports.
    * - clocks
      - max clock tree
      - -0.16
-     - -0.26
+     - -0.25
      - -0.16
-     - -0.26
+     - -0.25
    * - clocks
      - min clock tree
      - +0.11
@@ -1234,13 +1242,15 @@ the four reports.
      - 0.00
      - 0.00
 
-The largest clock-to-output optimism, 2.2 ps at 46.08 fF on
-``m_axis_llr_tdata[20]``, is a step in the block's own timing: its port
-buffer's delay rises by 2.4 ps between 45.91 and 46.00 fF of load, where the
-buffer's total load passes the kit table's point of 46.08 fF, and the
-model's table interpolates across it. The minimum delays at 34.56 fF are up
-to 1.1 ps long because the table interpolates linearly between 23.04 and
-46.08 fF. The func models give the scan outputs the delay from the clock
+The largest clock-to-output optimism lies at 46.08 fF: 2.18 ps on
+``m_axis_llr_tdata[55]`` at SS and 2.17 ps on ``m_axis_llr_tdata[20]`` at
+FF. On ``m_axis_llr_tdata[20]`` it was read in the release 1.2 build as a
+step in the block's own timing: its port buffer's delay rises by 2.4 ps
+between 45.91 and 46.00 fF of load, where the buffer's total load passes the
+kit table's point of 46.08 fF, and the model's table interpolates across it.
+``m_axis_llr_tdata[55]`` was not examined in the same way. The minimum
+delays at 34.56 fF are up to 1.2 ps long because the table interpolates
+linearly between 23.04 and 46.08 fF. The func models give the scan outputs the delay from the clock
 pin, while the block bounds those outputs with ``set_max_delay
 -ignore_clock_latency`` and measures them from the flop, so those rows are
 pessimistic by the clock tree path. ``rst_n``, ``presetn`` and, in the func

@@ -179,12 +179,12 @@ Overflow and DRC count are given once the design is routed.
      - 70,379
      - release_1_2.rst
    * - release 1.3
-     - @COMMIT@, clean clone
+     - 615a738, clean clone
      - every stage, leakage recovery, views, whole sign-off run, own checks,
        PASS
-     - @WNS@ (sign-off)
+     - +7.5 (sign-off)
      - 0
-     - @HOLD@ func and shift
+     - +5.7 func and shift
      - 0
      - 0
      - 9,495

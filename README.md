@@ -13,34 +13,35 @@ SRAM macros.
 ![Routed layout](doc/layout.png)
 
 Routed layout after the leakage recovery (release 1.3, build of commit
-@COMMIT@), with fill: RVT cells teal, LVT cells grey, SLVT cells orange,
+615a738), with fill: RVT cells teal, LVT cells grey, SLVT cells orange,
 SRAM macros blue, M8 and M9 supply straps, soft blockages green. Fill cells
 keep the flavour that they were given at routing, which is why long orange
 and grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Status
 
-Release 1.3 is signed off. It is a clean clone of commit @COMMIT@ with an
-empty `build/`, which ran `make signoff` at 8 threads in @TOTAL@: every
+Release 1.3 is signed off. It is a clean clone of commit 615a738 with an
+empty `build/`, which ran `make signoff` at 8 threads in 1 h 59 min: every
 stage to the GDS, the views with their read-back and model comparison,
-`signoff run signoff/ssbs.toml`, which ended `@SIGNOFF@`, and the
-project's own checks, `@OWN@`. `signoff run signoff/ssbs.toml --release` on
-that build ended `@RELEASE@` (runs/release_1_3.rst). The figures below come
+`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the
+project's own checks, `7 passed, 0 failed`. `signoff run signoff/ssbs.toml --release` on
+that build ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (runs/release_1_3.rst). The figures below come
 from that build unless their source says otherwise.
 
 Release 1.3 recovers leakage. A new stage after the ECO exchanges cells for
 their twins of the next higher threshold voltage on the routed database
 wherever every path through the cell keeps 16 ps of setup slack at SS
-(specification, "Threshold voltages"): @SL_L@ SLVT cells went to LVT, @SL_R@
-SLVT and @L_R@ LVT cells to RVT. The routed DEF differs from the ECO
+(specification, "Threshold voltages"): 4,022 SLVT cells went to LVT, 5,729
+SLVT and 50,400 LVT cells to RVT. The routed DEF differs from the ECO
 stage's only in those master names. The 1,793 clock tree cells and the
 cells on the pins' nets keep their flavour, so the drive and load limits of
-the pins stay as they were. Standard-cell leakage fell from 0.197 to @STD_TT@ mW at TT
-(@STD_TT_PCT@) and from 1.480 to @STD_SS@ mW at SS (@STD_SS_PCT@); the sign-off power at TT
-fell from 53.08 to @POWER@ mW, and its leakage, with the SRAM macros' 0.773
-mW, from 0.971 to @LEAKAGE@ mW, which the project's sign-off configuration
-now holds as a goal (at most 0.817 mW). Setup at SS improved from +3.1 to
-@WNS@ ps and hold at FF from +1.3 to @HOLD@ ps. The four Liberty models were
+the pins stay as they were. Standard-cell leakage fell from 0.197 to 0.042 mW at TT
+(-78.6%) and from 1.480 to 0.387 mW at SS (-73.9%); the sign-off power at TT
+fell from 53.08 to 52.35 mW, and its leakage, with the SRAM macros' 0.773
+mW, from 0.971 to 0.816 mW, which the project's sign-off configuration
+now holds as a goal (at most 0.817 mW). Setup at SS rose from +3.1 to
++7.5 ps and hold at FF from +1.3 to +5.7 ps; the path that now sets the
+setup slack kept its cells and lost 0.504 ps (runs/release_1_3.rst). The four Liberty models were
 written and compared again on the recovered database and pass.
 
 | Release | Commit | Changes |
@@ -48,7 +49,7 @@ written and compared again on the recovered database and pass.
 | 1.0 | a92f328 | first sign-off |
 | 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
 | 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
-| 1.3 | @COMMIT@ | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
+| 1.3 | 615a738 | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
 
 Release 1.2 is a clean clone of commit c426708, which ran `make signoff` in
 1 h 35 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `6 passed, 0
@@ -57,38 +58,39 @@ passed` (runs/release_1_2.rst). It corrected the clock-to-output tables of
 the Liberty models and gave their pins limits. Release 1.1 is a clean clone
 of commit 1d972a4 (runs/release_1_1.rst), and release 1.0 a clean clone of
 commit a92f328 (runs/release_1_0.rst), the first sign-off. The RTL is that
-of commit 1fd513d, and every stage up to the ECO is the same in all four
-releases.
+of commit 1fd513d, and the flow scripts, constraints and settings of the stages up to the ECO are
+the same in all four releases.
 
-Nothing is open. Noticed and left: the sign-off skew figure is 106.2 ps,
+Nothing is open. Noticed and left: the sign-off skew figure is 106.1 ps,
 set by the first stage of the core reset synchronizer, which hangs on an
 upper branch of the register tree 83 ps ahead of the mean; every other
-register lies between 266.6 and 322.6 ps at SS.
+register lies between 266.5 and 322.5 ps at SS.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, func mode | 813.8 ps at SS | setup WNS +3.1 ps at SS (TNS 0), +64.0 ps at TT, +87.5 ps at FF | sign-off slack |
-| Hold, func mode | 8 ps uncertainty, SS and FF | +4.8 ps at SS, +1.3 ps at FF | sign-off slack |
+| Core clock, func mode | 813.8 ps at SS | setup WNS +7.5 ps at SS (TNS 0), +62.2 ps at TT, +87.5 ps at FF | sign-off slack |
+| Hold, func mode | 8 ps uncertainty, SS and FF | +20.7 ps at SS, +5.7 ps at FF | sign-off slack |
 | APB clock | 4 ns, asynchronous | included in the func figures above | sign-off slack |
-| Scan shift | 10 ns | setup +538 ps at SS (TNS 0); hold +4.8 ps at SS, +1.3 ps at FF | sign-off slack |
+| Scan shift | 10 ns | setup +451 ps at SS (TNS 0); hold +20.7 ps at SS, +5.7 ps at FF | sign-off slack |
 | Port budgets, uncertainty, derates | as the specification | sdc, constrained and exceptions pass | sign-off |
-| Port registers | within 40.7 ps of the mean clk arrival | 30.9 ps (sign-off), 11.1 ps at SS in `make clocks` | sign-off clocks, make clocks |
-| Clock tree | built, sharp edges | skew 106.2 ps, clock-pin slew 40.9 ps, clk insertion 299 ps at SS; SRAM clocks 83 ps ahead of the register mean | sign-off clocks, make clocks |
+| Port registers | within 40.7 ps of the mean clk arrival | 30.8 ps (sign-off), 11.1 ps at SS in `make clocks` | sign-off clocks, make clocks |
+| Clock tree | built, sharp edges | skew 106.1 ps, clock-pin slew 40.8 ps, clk insertion 299 ps at SS; SRAM clocks 83 ps ahead of the register mean | sign-off clocks, make clocks |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | every pin and port passes | sign-off electrical |
-| SLVT share | at most 28% | 15.4% | make targets |
+| SLVT share | at most 28% | 1.5% (RVT 79.8%, LVT 18.7%); 15.4% before the recovery | make targets |
 | Utilization | 52% at the floorplan | 51.98% at the floorplan, 53.54% routed | floorplan report, sign-off placement |
 | Outline | rectangle of about 1.5:1, fixed at freeze | core 206.55 x 137.70 um, die 210.87 x 142.02 um (29,948 um2, goal at most 29,950) | sign-off placement, goals |
 | Placed cells | about 50,000 (requirements' estimate); 70,000 corrected | 70,379 (+0.5% against the corrected estimate) | sign-off placement, make targets |
 | Routing | no overflow or violations, signals on M1 to M7 | 0 overflow, 0 router violations, 354 mm | sign-off routing |
 | DRC and LVS | no error beyond a stock block's | 0 DRC violations, lvs passes | sign-off |
-| Static IR drop | 3% per rail | VDD 2.32%, VSS 2.40% (estimate: macro power assumed) | sign-off ir |
-| Power | | 53.1 mW at TT on the workload (estimate) | sign-off power |
+| Static IR drop | 3% per rail | VDD 2.31%, VSS 2.35% (estimate: macro power assumed) | sign-off ir |
+| Power | | 52.3 mW at TT on the workload (estimate), 53.1 mW in release 1.2 | sign-off power |
+| Leakage | no higher than the figure reached (goal at most 0.817 mW) | 0.816 mW at TT with the SRAM macros (estimate); standard cells 0.042 mW at TT and 0.387 mW at SS, -78.6% and -73.9% against release 1.2 | sign-off power and goals, make recovery-report |
 | Decision tail | at most 26 cycles | 18 cycles | bench, test=workload |
 | Throughput | at most 450 cycles per candidate | 445 cycles | bench, test=workload |
 | Scan chains | 12, each within 5% of the mean | 12 chains, 5 lockup latches; a pattern shifts through every chain of the hand-off netlist | make check-floorplan, make check-scan-shift |
-| Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 931.7 um2 in 7,055 cells, all inside the 2,793 um2 fence; read +449.5 ps, write +3.1 ps (func, SS, extracted) | make targets |
+| Accumulator file | area, worst read and write slack from the routed database, cells inside their region | 931.7 um2 in 7,055 cells, all inside the 2,793 um2 fence; read +334.9 ps, write +10.4 ps (func, SS, extracted) | make targets |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 96.7% and 95.0% | sign-off |
-| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views`; four Liberty models (func and shift at SS and FF) with pin limits, every arc at eleven output loads and every limit within 1 ps or 1% of the block's timing or pessimistic (release 1.2) | build/ssbs/views, doc/integration.rst |
+| Hand-off views | GDS, LEF, netlist, SS and FF Liberty, SPEF, SDC, scan DEF | written and read back by `make views`; four Liberty models (func and shift at SS and FF) with pin limits, every arc at eleven output loads and every limit within 1 ps or 1% of the block's timing or pessimistic, written and compared again on the recovered database | build/ssbs/views, doc/integration.rst |
 
 Every figure that rests on the fakeram Liberty (typical view only, derated
 by 10%) or on the assumed macro power is an estimate.
@@ -107,7 +109,7 @@ by 10%) or on the assumed macro power is an estimate.
 | Port registers against the mean | 35.4 ps | 30.9 ps |
 | Power at TT (estimate) | 53.1 mW | 53.1 mW |
 | IR drop VDD / VSS (estimate) | 2.33% / 2.25% | 2.32% / 2.40% |
-| SLVT share | 14.1% | 15.4% |
+| SLVT share | at most 28% | 1.5% (RVT 79.8%, LVT 18.7%); 15.4% before the recovery | make targets |
 
 ## RTL freeze
 
@@ -175,6 +177,27 @@ worst setup path.
   only. The flow repairs shift paths in its own SDC, which leaves
   `scan_en` free, and the sign-off run times the shift mode in full.
 
+- The leakage recovery chooses its swaps at 18 ps, not 16, because a fresh
+  session read some paths up to 1.2 ps lower than the choosing session
+  did; the swaps made are then checked at 16 ps in fresh sessions.
+- OpenSTA leaves most swapped cells untimed in the shift mode, since it
+  passes no clock through a gate whose SE is held at 1 (56,531 of 60,151
+  on no timed path), and 1,291 in the func mode. They were counted, not
+  examined one by one; sign-off times both modes over the whole design.
+- Fill cells keep the flavour that they were given at routing; their
+  leakage is not counted by the kit's Liberty, which has no fill cells.
+- `make recovery-report` cuts the SRAM outputs to apply the workload's
+  activity, which leaves out the switching of the read data (about
+  0.02 mW), so its power without the macros is a little below sign-off's.
+- OpenSTA warns (STA-1111) that the kit's RVT FF SIMPLE Liberty gives
+  XOR, XNOR and half-adder cells other arcs than its SS file.
+- The path that sets the worst setup slack at SS after the recovery
+  (`m_axis_llr_tready` to `u_llr_output`) lost 0.504 ps against release
+  1.2, 0.004 ps more than the half picosecond that the worst path was to
+  keep, without a swap of its own cells: the swapped registers moved the
+  clock arrivals that its budget and capture refer to. The worst slack rose
+  by 4.4 ps.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -189,7 +212,7 @@ worst setup path.
 | tests/bad_inputs/ | each own check run on a broken copy of its input |
 | constraints/ | SDC by mode: func, shift, and the merged flow SDC |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
-| scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its table, layout picture, probes quoted in runs/ |
+| scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its tables, leakage and slack reports, layout picture, probes quoted in runs/ |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
@@ -215,6 +238,8 @@ its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
                        # at SS and FF, read back, every model arc against the block
     make targets       # placed cells, SLVT share, accumulator file, port registers
     make clocks        # insertion delay by branch class and port registers in both modes
+    make recovery-report     # leakage at TT and SS and slack at every corner, before and
+                             # after the leakage recovery
     make check-scan-shift    # a pattern through every chain of the hand-off netlist
     make check-bad-inputs    # each own check on a broken copy of its input
 
