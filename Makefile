@@ -43,8 +43,7 @@ $(HASH)/detail: $(HASH)/place
 
 $(HASH)/%: FORCE
 	@mkdir -p $(@D)
-	@cat $(inputs_$*) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(inputs_$*) | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # synthesis by ORFS
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -110,7 +109,8 @@ check-clock-gates:
 	sh tests/clock_gates/run.sh $(BUILD)/clock_gates
 
 # the test command: every check runs, and the count of failures decides
-CHECKS := check-model check-function check-four-state check-clock-gates early check-floorplan
+CHECKS := check-model check-function check-four-state check-clock-gates early check-floorplan check-eco-function \
+  eco-tests-on-base
 check:
 	@passed=0; failed=0; \
 	for target in $(CHECKS); do \
@@ -280,6 +280,15 @@ recovery-report: $(RUN)/recover.odb
 	  $(RUN)/reports/recover_flavours.rpt > $(RUN)/reports/recovery.rpt
 	cat $(RUN)/reports/recovery.rpt
 
+# swapped cells of the recovery on no timed path, by the net they serve
+.PHONY: untimed-report
+untimed-report: $(RUN)/recover.odb
+	@mkdir -p $(RUN)/logs
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) -threads $(NUM_CORES) -no_init -exit -log $(RUN)/logs/untimed_swaps_$$mode.log \
+	    scripts/untimed_swaps.tcl || exit 1; \
+	done
+
 # scan shift through every chain of the hand-off netlist
 BREAK_CHAIN ?=
 check-scan-shift:
@@ -290,17 +299,128 @@ check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb $(RUN)/recov
 	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(BUILD)/bad_inputs
 
 # The whole sign-off: every stage to GDS, the views, the command and the project's own
-# checks of the final database. Every check runs, and the count of failures decides.
+# checks, for the release 1.3 layout and for the ECO on it. The ECO's stages, views,
+# sign-off and checks run beside those of release 1.3. Every check runs, and the count
+# of failures decides.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := targets clocks recovery-report check-four-state check-scan-shift check-bad-inputs
-.PHONY: signoff check-scan-shift check-bad-inputs
+ECO_CHECKS := eco-scan-shift eco-tests-on-base
+ECO_LOG := $(BUILD)/logs/eco_signoff.log
+# runs each check target of its argument, counting into passed and failed
+RUN_CHECKS = for target in $(1); do \
+  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "check failed: $$target"; fi; \
+  done
+.PHONY: signoff check-scan-shift check-bad-inputs eco-signoff
 signoff: $(RUN)/final.gds
-	$(MAKE) --no-print-directory views
-	@passed=0; failed=0; \
-	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=1; else failed=1; echo "check failed: signoff run"; fi; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "check failed: $$target"; fi; \
-	done; \
+	@mkdir -p $(BUILD)/logs
+	@$(MAKE) --no-print-directory eco-signoff > $(ECO_LOG) 2>&1 & eco=$$!; \
+	passed=0; failed=0; \
+	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
+	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "check failed: signoff run"; fi; \
+	$(call RUN_CHECKS,$(SIGNOFF_CHECKS)); \
+	wait $$eco; echo "ECO sign-off and checks (log $(ECO_LOG)):"; grep -E "^(SIGNOFF|check failed|ECO:)" $(ECO_LOG); \
+	eco_passed=$$(sed -n 's/^ECO: \([0-9]*\) passed.*/\1/p' $(ECO_LOG) | tail -1); \
+	eco_failed=$$(sed -n 's/^ECO: [0-9]* passed, \([0-9]*\) failed/\1/p' $(ECO_LOG) | tail -1); \
+	passed=$$((passed + $${eco_passed:-0})); failed=$$((failed + $${eco_failed:-0})); \
+	grep -q "^ECO: [0-9]* passed, [0-9]* failed" $(ECO_LOG) || { failed=$$((failed + 1)); echo "check failed: ECO sign-off did not finish"; }; \
+	$(call RUN_CHECKS,eco-lef); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the ECO's layout, views, sign-off and own checks
+eco-signoff:
+	@passed=0; failed=0; \
+	if $(MAKE) --no-print-directory eco-views; then passed=$$((passed + 1)); \
+	  if $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check failed: ECO signoff run"; fi; \
+	else failed=$$((failed + 1)); echo "check failed: ECO stage or views"; fi; \
+	$(call RUN_CHECKS,$(ECO_CHECKS)); \
+	echo "ECO: $$passed passed, $$failed failed"
+
+# CRC-fail interrupt of release 1.4, a functional ECO on the routed release 1.3 database
+# The patched RTL, model and testbench are built in a copy, and their synthesis is only
+# the reference for equivalence. The layout comes from recover.odb by script.
+ECO_SOURCE := $(BUILD)/eco
+ECO_BASE := $(BUILD)/$(DESIGN)
+ECO_RUN := $(BUILD)/$(DESIGN)_eco
+ECO_HASH := $(ECO_RUN)/hash
+ECO_CORES := 4
+.PHONY: eco-source eco-synth eco-stage eco-final eco-views eco-scan-shift eco-tests-on-base eco-lef check-eco-function
+
+$(ECO_SOURCE)/design.json: eco/source.sh eco/crc_fail_irq.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) \
+  $(wildcard model/*.py) $(wildcard tests/cases/*)
+	sh eco/source.sh $(ECO_SOURCE)
+eco-source: $(ECO_SOURCE)/design.json
+
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_SOURCE))/orfs \
+  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+ECO_ORFS_RESULTS = $(abspath $(ECO_SOURCE))/orfs/results/asap7/$(DESIGN)/base
+
+$(ECO_SOURCE)/synth.v: $(ECO_SOURCE)/design.json flow/config.mk
+	files="$$(jq -r '.files[]' $(ECO_SOURCE)/design.json | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"; \
+	$(ECO_ORFS) VERILOG_FILES="$$files" clean_synth && \
+	$(ECO_ORFS) VERILOG_FILES="$$files" $(ECO_ORFS_RESULTS)/1_2_yosys.v
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+eco-synth: $(ECO_SOURCE)/synth.v
+
+inputs_irq := flow/common.tcl flow/rvt.tcl flow/irq_eco.tcl flow/irq_eco_route.tcl flow/irq_eco_join.tcl \
+  flow/irq_eco_check.tcl scripts/def_nets.py $(SDC_FILES) $(ECO_BASE)/hash/recover
+inputs_irq_final := scripts/layout_picture.py $(ECO_HASH)/irq
+$(ECO_HASH)/irq: $(ECO_BASE)/hash/recover $(ECO_SOURCE)/synth.v
+$(ECO_HASH)/irq_final: $(ECO_HASH)/irq
+$(ECO_HASH)/%: FORCE
+	@mkdir -p $(@D)
+	@cat $(inputs_$*) $(ECO_SOURCE)/synth.v | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+ECO_STAGE = RUN_DIR=$(abspath $(ECO_RUN)) BASE_DIR=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_SOURCE)/synth.v) \
+  NUM_CORES=$(ECO_CORES) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit
+
+# the edit, the route of the touched nets alone, their wiring joined to the edited
+# database, the DEF comparison of every routed net, and the guard check of each new cell
+$(ECO_RUN)/irq.odb: $(ECO_HASH)/irq | $(ECO_BASE)/recover.odb $(ECO_SOURCE)/synth.v
+	@mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports
+	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco.log flow/irq_eco.tcl
+	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_route.log flow/irq_eco_route.tcl
+	$(PYTHON_EXE) scripts/def_nets.py wires $(ECO_RUN)/irq_route.def $(ECO_RUN)/irq_touched.txt \
+	  $(ECO_RUN)/irq_wires.tcl
+	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_join.log flow/irq_eco_join.tcl
+	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_touched.txt \
+	  > $(ECO_RUN)/reports/irq_def.rpt; status=$$?; tail -2 $(ECO_RUN)/reports/irq_def.rpt; exit $$status
+	$(PYTHON_EXE) scripts/def_nets.py scandef $(ECO_BASE)/$(DESIGN).scandef $(ECO_RUN)/irq_stitches.txt \
+	  $(ECO_RUN)/$(DESIGN).scandef
+	for mode in func shift flow; do \
+	  MODE=$$mode $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_check_$$mode.log flow/irq_eco_check.tcl || exit 1; \
+	done
+eco-stage: $(ECO_RUN)/irq.odb
+
+$(ECO_RUN)/final.gds: $(ECO_HASH)/irq_final | $(ECO_RUN)/irq.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_RUN)/final.lyt --lef-files $(LAYOUT_LEFS) \
+	  --reference-dir $(ECO_RUN)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_RUN)/irq.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_RUN)/final_stream.gds \
+	  -rd tech_file=$(ECO_RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_RUN)/logs/final_gds.log 2>&1
+	mv $(ECO_RUN)/final_stream.gds $@
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(ECO_RUN)/irq.def -rd png_file=$(ECO_RUN)/reports/final.png
+eco-final: $(ECO_RUN)/final.gds
+
+eco-views: $(ECO_RUN)/final.gds
+	$(MAKE) --no-print-directory -o $(ECO_RUN)/irq.odb views RUN=$(ECO_RUN) VIEW_DB=$(ECO_RUN)/irq.odb
+
+# the hand-off LEF must not change
+eco-lef:
+	cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_RUN)/views/$(DESIGN).lef && echo "LEF of the ECO equals release 1.3's"
+
+eco-scan-shift:
+	sh tests/scan_shift/run.sh $(ECO_RUN)/views/$(DESIGN).v $(ECO_RUN)/views/$(DESIGN).scandef $(BUILD)/eco_scan_shift
+
+# the patched design and bench of the ECO
+check-eco-function: $(ECO_SOURCE)/design.json
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/$(DESIGN)-eco.bench
+
+# the new tests fail on the release 1.3 RTL
+eco-tests-on-base: $(ECO_SOURCE)/design.json
+	sh eco/tests_on_base.sh $(BUILD)/eco_tests_on_base

@@ -278,7 +278,8 @@ While the count is above zero, the verdict timer counts ``clk`` cycles. It
 restarts at each recorded verdict. When it reaches ``VERDICT_TIMEOUT`` (not
 zero), every unanswered stream is counted in ``VERDICTS.MISSING`` and the
 count is cleared. A recorded pass sets ``IRQ_STATUS.CRC_PASS`` and ends the
-window when ``SEARCH.STOP_ON_PASS`` is set.
+window when ``SEARCH.STOP_ON_PASS`` is set. A recorded fail sets
+``IRQ_STATUS.CRC_FAIL`` (release 1.4).
 
 Window
 ------
@@ -374,7 +375,8 @@ a START while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set end with
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] DECISION, [1] WINDOW_DONE, [2] CRC_PASS, [3] ERROR
+     - [0] DECISION, [1] WINDOW_DONE, [2] CRC_PASS, [3] ERROR, [4] CRC_FAIL
+       (release 1.4 and later)
    * - 0x034
      - IRQ_ENABLE
      - RW
@@ -410,10 +412,18 @@ RESULT[k] is the k-th decision of the window in decision order, with the
 candidate index formed as in the specification.
 
 ``IRQ_STATUS`` bits are set by events: DECISION at each decision,
-WINDOW_DONE at every window end, CRC_PASS at each recorded pass, and ERROR at
-an INPUT_TIMEOUT end, a malformed candidate and a verdict timeout. When an
-event and a write of 1 to the same bit fall in one ``pclk`` cycle, the bit
-stays set. ``irq`` is registered in ``pclk``.
+WINDOW_DONE at every window end, CRC_PASS at each recorded pass, CRC_FAIL at
+each recorded fail, and ERROR at an INPUT_TIMEOUT end, a malformed candidate
+and a verdict timeout. A recorded fail is a verdict that ``VERDICTS.FAILS``
+counts. A missing or unasked verdict sets neither CRC_PASS nor CRC_FAIL.
+When an event and a write of 1 to the same bit fall in one ``pclk`` cycle,
+the bit stays set. ``irq`` is the OR of the ``IRQ_STATUS`` bits, each masked
+by its bit in ``IRQ_ENABLE``, and is registered in ``pclk``.
+
+CRC_FAIL and its enable exist from release 1.4, which adds them to the
+release 1.3 layout as a functional ECO. In release 1.3, bit 4 of both
+registers reads 0 and ignores writes, and firmware learns of a failed
+decode only from ``VERDICTS.FAILS``.
 
 Results, counters and events reach the registers as records that cross from
 ``clk`` to ``pclk`` one at a time. A record is visible to a read at most 16
@@ -434,6 +444,16 @@ Where requests meet
    * - APB write of a register and a record update of the same register
      - Configuration registers are written only by APB and result
        registers only by records. In IRQ_STATUS the event wins.
+   * - Fail record and a write of 1 to ``IRQ_STATUS.CRC_FAIL`` in one
+       ``pclk`` cycle
+     - CRC_FAIL stays set, as do the other ``IRQ_STATUS`` bits.
+   * - Recorded fail and an APB reset
+     - A fail judged while the APB side is in reset is dropped with its
+       record. CRC_FAIL stays 0 after the reset, although the next record
+       brings the fail into ``VERDICTS.FAILS``.
+   * - Recorded fail and a core reset
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep every bit, CRC_FAIL included.
+       A fail whose record has not yet crossed is dropped with it.
    * - START and a window end in the same ``pclk`` cycle
      - START ends with an error if BUSY is still set in that cycle;
        otherwise the new window starts.
@@ -474,8 +494,8 @@ crossed. From the third or fourth ``clk`` edge after ``rst_n`` falls until the c
 leaves reset, ``s_axis_re_tready``, ``m_axis_llr_tvalid``, ``crc_ready`` and
 every ``status_*`` output are low. The APB side sets ``STATUS.CORE_RESET``,
 clears ``STATUS.BUSY`` once the core is out of reset and idle, ends a START
-waiting for the core with an error, and keeps its configuration, results and
-counters.
+waiting for the core with an error, and keeps its configuration, results,
+counters, ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
 An APB reset (``presetn`` low) alone sets every register to its reset value
 and holds ``irq`` and ``apb_pready`` low. ``STATUS`` resets to BUSY and

@@ -372,7 +372,8 @@ Crossings
    * - Records (results, counters, events)
      - ``clk`` to ``pclk``
      - four-phase request and acknowledge, each through a two-flop
-       synchronizer, with the 105-bit record held while the request is high
+       synchronizer, with the record (105 bits in release 1.3, 106 from
+       release 1.4) held while the request is high
    * - Window active (``core_busy``)
      - ``clk`` to ``pclk``
      - level through a two-flop synchronizer
@@ -402,6 +403,16 @@ domain is in reset, the other treats the crossing as idle and clears its own
 handshake state. The ``pclk`` copies of the window-active and core-reset flags
 come out of an APB reset set, so the first access after it cannot start a busy
 core.
+
+A record carries the events DECISION, WINDOW_DONE, CRC_PASS and ERROR in bits
+3 to 0, the decision, the window's counters, its end reason and its latest
+pass in bits 104 to 4, and from release 1.4 the CRC_FAIL event in bit 105.
+Each event bit tells of an event since the previous record was loaded, and
+the ``pclk`` side sets ``IRQ_STATUS`` from these bits alone. A fail could not
+be told from the counters, because after an APB reset alone the ``pclk``
+side holds no earlier count to compare the next record with. A fail judged
+while the APB side is in reset is dropped with its event and is counted in
+``VERDICTS.FAILS`` by the next record.
 
 Resets
 ~~~~~~
