@@ -299,12 +299,12 @@ check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb $(RUN)/recov
 	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(BUILD)/bad_inputs
 
 # The whole sign-off: every stage to GDS, the views, the command and the project's own
-# checks, for the release 1.3 layout and for the ECO on it. The ECO's stages, views,
-# sign-off and checks run beside those of release 1.3. Every check runs, and the count
-# of failures decides.
+# checks, for the release 1.3 layout and for the ECO on it. The ECO's stage, views,
+# sign-off and checks run beside the views, sign-off and checks of release 1.3. Every
+# check runs, and the count of failures decides.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := targets clocks recovery-report check-four-state check-scan-shift check-bad-inputs
-ECO_CHECKS := eco-scan-shift eco-tests-on-base
+SIGNOFF_CHECKS := targets clocks recovery-report untimed-report check-four-state check-scan-shift check-bad-inputs
+ECO_CHECKS := eco-scan-shift eco-tests-on-base eco-bad-inputs
 ECO_LOG := $(BUILD)/logs/eco_signoff.log
 # runs each check target of its argument, counting into passed and failed
 RUN_CHECKS = for target in $(1); do \
@@ -377,16 +377,24 @@ $(ECO_HASH)/%: FORCE
 ECO_STAGE = RUN_DIR=$(abspath $(ECO_RUN)) BASE_DIR=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_SOURCE)/synth.v) \
   NUM_CORES=$(ECO_CORES) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit
 
-# the edit, the route of the touched nets alone, their wiring joined to the edited
-# database, the DEF comparison of every routed net, and the guard check of each new cell
+# the edit, the route of the touched nets in a scratch session, their wiring joined to
+# the edited database and checked there, the DEF comparison of every routed net, the
+# scan DEF, and the guard check of each new cell
 $(ECO_RUN)/irq.odb: $(ECO_HASH)/irq | $(ECO_BASE)/recover.odb $(ECO_SOURCE)/synth.v
 	@mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports
 	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco.log flow/irq_eco.tcl
-	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_route.log flow/irq_eco_route.tcl
-	$(PYTHON_EXE) scripts/def_nets.py wires $(ECO_RUN)/irq_route.def $(ECO_RUN)/irq_touched.txt \
-	  $(ECO_RUN)/irq_wires.tcl
-	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_join.log flow/irq_eco_join.tcl
-	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_touched.txt \
+	rm -f $(ECO_RUN)/irq_keep.txt; touch $(ECO_RUN)/irq_keep.txt
+	for round in 1 2 3 4 5 6; do \
+	  $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_route_$$round.log flow/irq_eco_route.tcl || exit 1; \
+	  $(PYTHON_EXE) scripts/def_nets.py moved $(ECO_RUN)/irq_edit.def $(ECO_RUN)/irq_route.def \
+	    $(ECO_RUN)/irq_keep.txt $(ECO_RUN)/irq_moved.txt || exit 1; \
+	  cat $(ECO_RUN)/irq_touched.txt $(ECO_RUN)/irq_moved.txt > $(ECO_RUN)/irq_rerouted.txt; \
+	  $(PYTHON_EXE) scripts/def_nets.py wires $(ECO_RUN)/irq_route.def $(ECO_RUN)/irq_rerouted.txt \
+	    $(ECO_RUN)/irq_wires.tcl || exit 1; \
+	  $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_join_$$round.log flow/irq_eco_join.tcl; status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; test $$status -eq 0
+	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_rerouted.txt \
 	  > $(ECO_RUN)/reports/irq_def.rpt; status=$$?; tail -2 $(ECO_RUN)/reports/irq_def.rpt; exit $$status
 	$(PYTHON_EXE) scripts/def_nets.py scandef $(ECO_BASE)/$(DESIGN).scandef $(ECO_RUN)/irq_stitches.txt \
 	  $(ECO_RUN)/$(DESIGN).scandef
@@ -420,6 +428,11 @@ eco-scan-shift:
 # the patched design and bench of the ECO
 check-eco-function: $(ECO_SOURCE)/design.json
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/$(DESIGN)-eco.bench
+
+# each own check of the ECO on a broken copy of its input, which it must fail
+.PHONY: eco-bad-inputs
+eco-bad-inputs:
+	sh tests/bad_inputs/eco.sh $(BUILD)/eco_bad_inputs
 
 # the new tests fail on the release 1.3 RTL
 eco-tests-on-base: $(ECO_SOURCE)/design.json

@@ -643,7 +643,8 @@ Software starts once ``STATUS`` has cleared after reset (see "Resets").
    ``VERDICT_TIMEOUT`` and ``INPUT_TIMEOUT``.
 2. Clear ``IRQ_STATUS`` by writing 1 to its bits, and enable in
    ``IRQ_ENABLE`` the events that should raise ``irq`` (at least
-   WINDOW_DONE and ERROR).
+   WINDOW_DONE and ERROR, and from release 1.4 CRC_FAIL where each failed
+   decode should interrupt).
 3. Write 1 to ``CONTROL.START``. The write completes when the core has
    taken the start, and PSLVERR means that the core was busy or in reset
    and nothing started.

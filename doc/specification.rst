@@ -865,6 +865,76 @@ flow's merged constraints check hold on these paths in the same way, so the
 hold repair of every stage covers them. Without it the configuration
 registers missed hold into the core's sampled copy by up to 16 ps at FF.
 
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds the CRC-fail interrupt to the routed release 1.3 database
+without rebuilding it. The RTL, bench and model of release 1.3 stay as they
+are, so ``make`` still rebuilds that database, and the change is a patch
+(``eco/crc_fail_irq.patch``) applied to a copy under ``build/eco``. The
+patched RTL is synthesized with the release flow's settings only as the
+reference for equivalence.
+
+The ECO stage (``flow/irq_eco.tcl``) reads ``recover.odb`` and finds every
+net it joins from the cones of the bits that already exist: IRQ_STATUS and
+IRQ_ENABLE bit 3, the CRC_PASS event and record bit, the write decode of
+both registers, the word select of the read data, and the ``irq`` register.
+It adds four scan flops and their gates under the names of the RTL's
+hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+     - Next to
+   * - CRC_FAIL event in ``clk``
+     - ``event_crc_fail`` flop, OAI21, AND2
+     - the CRC_PASS event (``events[2]``)
+   * - record bit 105
+     - ``record_data[105]`` flop, NAND2, OA21, INV
+     - record bit 3
+   * - IRQ_STATUS bit 4
+     - flop, INV, OA21, AO21, AND2
+     - IRQ_STATUS bit 3
+   * - IRQ_ENABLE bit 4
+     - flop, INV, NAND2, OA211
+     - IRQ_ENABLE bit 3
+   * - ``irq``
+     - NOR2, OR2 ahead of the reset gate
+     - the ``irq`` register's input gate
+   * - read data bit 4
+     - AO22, NOR2, OR2
+     - the gate of ``apb_prdata[4]``
+
+Each flop takes the clock net, scan enable and chain place of its neighbour,
+so the tree gains four sinks and no cell, and each chain keeps its domains
+and length within one flop. Every new cell is RVT, the highest threshold
+voltage, and is checked against the 16 ps guard of "Guard" above in the func,
+shift and merged constraints.
+
+Each new cell goes into the nearest span of fill next to its counterpart.
+Only the fill in that span is removed and no other cell moves. A span in
+which the cell would sit on the M1 shapes or M1 vias of another net, or put
+its own M2 under another net's M2, is not taken, since it would short. A
+span whose pins would lie under the M2 wires of other nets counts 5 µm
+further away per wire, because those wires stay and can leave a pin with no
+access.
+
+Only the touched nets lose their wires. A scratch session reads the edited
+DEF. Routed nets with wires within 2 µm of the pins of a touched net stay as
+they are, and every other routed net becomes special wiring of its own
+shapes, which the detailed router cannot move. The router then routes the
+touched nets and may move a nearby net that is in its way. The wiring of the
+touched nets, and of the nearby nets that moved, is written into the edited
+database with the wire encoder, so every other net keeps its wires exactly.
+A database read back from the routed DEF instead timed differently, with the
+wire delays of many nets at zero. The router's own checker then runs over
+the routed area of that database. A net that a violation joins to a changed
+net is released, and the route runs again with it, for at most four rounds.
+``scripts/def_nets.py compare`` lists every net whose wiring differs from
+release 1.3 and fails on a net that the stage did not route.
+
 Sizing
 ------
 

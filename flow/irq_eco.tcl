@@ -505,9 +505,12 @@ foreach region [$block getRegions] {
 }
 
 # wires of other nets on M1 and M2 and their vias
-# A new cell whose pins lie under such wires can lose every access to them, because
-# those wires stay where they are, so each wire over a pin counts as 5 um of distance.
+# A new cell must not sit on another net's M1 shapes or M1 vias, nor under its M2
+# where the cell has M2 of its own, since either would short. A new cell whose pins lie
+# under M2 wires can lose every access to them, because those wires stay where they
+# are, so each counts as 5 um of distance.
 set wired {}
+set landed {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set item [odb::dbWirePathShape]
@@ -520,21 +523,27 @@ foreach net [$block getNets] {
       set shape [odb::dbWirePathShape_shape_get $item]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
-      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-        continue
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer ni {M1 M2}} continue
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni {M1 M2}} continue
       }
       set box [$shape getBox]
       if {[$box xMax] <= $xlo || [$box xMin] >= $xhi || [$box yMax] <= $ylo || [$box yMin] >= $yhi} continue
-      lappend wired [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set list [expr {$layer eq "M1" ? "landed" : "wired"}]
+      lappend $list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
-proc wires_over {x0 y0 x1 y1 ry0 ry1} {
-  set key $ry0,$ry1
+proc wires_over {x0 y0 x1 y1 ry0 ry1 {list wired}} {
+  set key $list,$ry0,$ry1
   if {![dict exists $::row_wires $key]} {
     set found {}
-    foreach box $::wired {
+    foreach box [set ::$list] {
       lassign $box bx0 by0 bx1 by1
       if {$ry0 < $by1 && $ry1 > $by0} {
         lappend found $box
@@ -553,23 +562,29 @@ proc wires_over {x0 y0 x1 y1 ry0 ry1} {
 }
 set row_wires {}
 
-# signal pin shapes of a master on M1, placed at x, y in a row of the given orientation
-proc pin_boxes {master x y orient} {
+# signal pin shapes of a master on one layer, or with obstructions, every shape on it,
+# placed at x, y in a row of the given orientation
+proc pin_boxes {master x y orient {layer M1} {obstructions 0}} {
   set height [$master getHeight]
   set boxes {}
+  set shapes {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
-        if {$orient eq "MX"} {
-          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $height - [$box yMax]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + $height - [$box yMin]}]]
-        } else {
-          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  if {$obstructions} {
+    lappend shapes {*}[$master getObstructions]
+  }
+  foreach box $shapes {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+    if {$orient eq "MX"} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $height - [$box yMax]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + $height - [$box yMin]}]]
+    } else {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
   return $boxes
@@ -617,6 +632,12 @@ foreach cell $added {
       for {set x $low} {$x + $width <= $x0} {incr x $site} {
         set distance [expr {abs($x - $ax) + $dy}]
         if {$best ne "" && $distance + 0 >= [lindex $best 0]} continue
+        if {[wires_over $x $ry0 [expr {$x + $width}] $ry1 $ry0 $ry1 landed]} continue
+        set shorted 0
+        foreach box [pin_boxes $master $x $ry0 [$row getOrient] M2 1] {
+          incr shorted [wires_over {*}$box $ry0 $ry1]
+        }
+        if {$shorted} continue
         set over 0
         foreach box [pin_boxes $master $x $ry0 [$row getOrient]] {
           incr over [wires_over {*}$box $ry0 $ry1]

@@ -12,7 +12,8 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints ssbs_$mode.sdc]
 set_propagated_clock [all_clocks]
 
-set guard 16.0
+# the guard of the specification, raised only by the bad-input case
+set guard [expr {[info exists ::env(ECO_GUARD)] ? $::env(ECO_GUARD) : 16.0}]
 set input [open $run/irq_added.txt]
 set names [split [string trim [read $input]] \n]
 close $input

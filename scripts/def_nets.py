@@ -4,6 +4,7 @@
     def_nets.py compare BEFORE AFTER TOUCHED         nets whose wires differ; fails on an untouched one
     def_nets.py scandef BASE STITCHES OUT            scan DEF with the new registers after their neighbours
     def_nets.py wires ROUTED TOUCHED OUT             touched nets' wiring as wire encoder calls for openroad
+    def_nets.py moved EDITED ROUTED NEAR OUT         nets of NEAR whose wiring the route changed
 """
 import re
 import sys
@@ -112,6 +113,29 @@ def scandef(base, stitches, out):
         handle.write('\n'.join(lines))
     print(f'def_nets: {len(pairs)} registers stitched into {out}')
 
+    # chain lengths, each segment counted in its chain
+    lengths = {}
+    chain = None
+    for line in lines:
+        match = re.match(r'^- chain_(\d+)_', line)
+        if match:
+            chain = int(match.group(1))
+            lengths.setdefault(chain, 0)
+        elif '( IN SI )' in line and chain is not None:
+            lengths[chain] += 1
+    if not lengths:
+        sys.exit(f'def_nets: no chains in {out}')
+    mean = sum(lengths.values()) / len(lengths)
+    worst = 0.0
+    print('chain  flops  deviation_pct')
+    for chain in sorted(lengths):
+        deviation = 100 * (lengths[chain] - mean) / mean
+        worst = max(worst, abs(deviation))
+        print(f'{chain:5d}  {lengths[chain]:5d}  {deviation:13.2f}')
+    print(f'mean {mean:.1f}, largest deviation {worst:.2f}%')
+    if worst > 5:
+        sys.exit(f'def_nets: a chain is {worst:.2f}% from the mean, more than 5%')
+
 
 def wires(routed, touched, out):
     _, nets, _, _ = read_nets(routed)
@@ -155,7 +179,7 @@ def wires(routed, touched, out):
                     sys.exit(f'def_nets: {name}: RECT not understood')
                 lines.append('wire_rect ' + ' '.join(tokens[position + 2:position + 6]))
                 position += 7
-            elif re.match(r'^[A-Za-z_][\w]*$', token) and last is not None:
+            elif re.match(r'^[A-Za-z_]\w*$', token) and last is not None:
                 lines.append(f'wire_via {token}')
                 position += 1
             else:
@@ -166,12 +190,23 @@ def wires(routed, touched, out):
     print(f'def_nets: wiring of {len(names)} touched nets written to {out}')
 
 
+def moved(edited, routed, near, out):
+    _, before, _, _ = read_nets(edited)
+    _, after, _, _ = read_nets(routed)
+    names = [name for name in read_touched(near) if wiring(before[name]) != wiring(after[name])]
+    with open(out, 'w') as handle:
+        handle.write(''.join(name + '\n' for name in names))
+    print(f'def_nets: the route moved {len(names)} of {len(read_touched(near))} nets near the touched ones')
+
+
 if __name__ == '__main__':
     command = sys.argv[1] if len(sys.argv) > 1 else ''
     if command == 'compare' and len(sys.argv) == 5:
         sys.exit(compare(*sys.argv[2:]))
     elif command == 'scandef' and len(sys.argv) == 5:
         scandef(*sys.argv[2:])
+    elif command == 'moved' and len(sys.argv) == 6:
+        moved(*sys.argv[2:])
     elif command == 'wires' and len(sys.argv) == 5:
         wires(*sys.argv[2:])
     else:

@@ -12,7 +12,8 @@ gds = "build/ssbs_eco/final.gds"
 [frozen]
 start = "build/ssbs/recover.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO may add cells and wires, and may take fill out of their way, but moves no cell"
+except = ["u_apb_registers.irq_enable[4]$_SDFFE_PP0P_", "u_apb_registers.irq_status[4]$_SDFF_PP0_", "u_search_control.event_crc_fail$_SDFF_PP0_", "u_search_control.record_data[105]$_DFFE_PP_"]
+reason = "the ECO adds cells and wires and moves no cell; its four new registers join the clock nets of their neighbours as new sinks of the tree, which gains no cell"
 
 # leakage goal of release 1.3, carried over
 [[goal]]

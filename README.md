@@ -20,29 +20,32 @@ and grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Status
 
-Release 1.3 is signed off. It is a clean clone of commit 615a738 with an
-empty `build/`, which ran `make signoff` at 8 threads in 1 h 59 min: every
-stage to the GDS, the views with their read-back and model comparison,
-`signoff run signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the
-project's own checks, `7 passed, 0 failed`. `signoff run signoff/ssbs.toml --release` on
-that build ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (runs/release_1_3.rst). The figures below come
-from that build unless their source says otherwise.
+Release 1.4 is signed off. It is a clean clone of commit @COMMIT@ with an
+empty `build/`, which ran `make signoff` at 8 threads in @TIME@: every stage
+of release 1.3 to its GDS, the ECO of release 1.4 on that database, the views
+of both with their read-back and model comparison, `signoff run
+signoff/ssbs.toml`, which ended `@BASE_VERDICT@`, `signoff run
+signoff/ssbs_eco.toml`, which ended `@ECO_VERDICT@`, and the project's own
+checks, `@OWN@`. `signoff run --release` on that build ended `@BASE_RELEASE@`
+for the base configuration and `@ECO_RELEASE@` for the ECO's
+(runs/release_1_4.rst). The figures below come from that build unless their
+source says otherwise.
 
-Release 1.3 recovers leakage. A new stage after the ECO exchanges cells for
-their twins of the next higher threshold voltage on the routed database
-wherever every path through the cell keeps 16 ps of setup slack at SS
-(specification, "Threshold voltages"): 4,022 SLVT cells went to LVT, 5,729
-SLVT and 50,400 LVT cells to RVT. The routed DEF differs from the ECO
-stage's only in those master names. The 1,793 clock tree cells and the
-cells on the pins' nets keep their flavour, so the drive and load limits of
-the pins stay as they were. Standard-cell leakage fell from 0.197 to 0.042 mW at TT
-(-78.6%) and from 1.480 to 0.387 mW at SS (-73.9%); the sign-off power at TT
-fell from 53.08 to 52.35 mW, and its leakage, with the SRAM macros' 0.773
-mW, from 0.971 to 0.816 mW, which the project's sign-off configuration
-now holds as a goal (at most 0.817 mW). Setup at SS rose from +3.1 to
-+7.5 ps and hold at FF from +1.3 to +5.7 ps; the path that now sets the
-setup slack kept its cells and lost 0.504 ps (runs/release_1_3.rst). The four Liberty models were
-written and compared again on the recovered database and pass.
+Release 1.4 adds a CRC-fail interrupt, `IRQ_STATUS[4]` CRC_FAIL with its
+enable `IRQ_ENABLE[4]` (doc/interface.rst, "Registers"), as a functional ECO
+on the routed release 1.3 database. The RTL, bench and model of release 1.3
+stay as they are, so the same checkout still rebuilds and signs off release
+1.3 (`signoff/ssbs.toml`). The change is a patch (`eco/crc_fail_irq.patch`)
+that `make` applies to a copy under `build/eco`, and the patched RTL is
+synthesized only as the reference for equivalence. The pclk side cannot tell
+a fail from the counters it already receives, because after an APB reset
+alone it holds no earlier count to compare the next record with, so the
+record gains one event bit (bit 105) and the core one event flop. The ECO
+stage (`flow/irq_eco.tcl`) adds 21 cells (four RVT scan flops on their
+neighbours' clock nets and chains, 17 RVT gates) next to the cells they join,
+takes out only the fill in their way, moves no cell and routes the 46 nets
+it touched (25 existing, 21 new). @NETS@ The LEF equals release 1.3's. The
+specification's "Functional ECO of release 1.4" describes the stage.
 
 | Release | Commit | Changes |
 | --- | --- | --- |
@@ -50,21 +53,21 @@ written and compared again on the recovered database and pass.
 | 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
 | 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
 | 1.3 | 615a738 | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
+| 1.4 | @COMMIT@ | CRC-fail interrupt (IRQ_STATUS and IRQ_ENABLE bit 4) as a functional ECO on the release 1.3 database: 21 cells added, none moved, 46 nets routed; patch of RTL, model and bench; ECO sign-off configuration with a frozen check |
 
-Release 1.2 is a clean clone of commit c426708, which ran `make signoff` in
-1 h 35 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `6 passed, 0
+Release 1.3 is a clean clone of commit 615a738, which ran `make signoff` in
+1 h 59 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `7 passed, 0
 failed`); `signoff run --release` on it ended `SIGNOFF PASS ssbs: 29
-passed` (runs/release_1_2.rst). It corrected the clock-to-output tables of
-the Liberty models and gave their pins limits. Release 1.1 is a clean clone
-of commit 1d972a4 (runs/release_1_1.rst), and release 1.0 a clean clone of
-commit a92f328 (runs/release_1_0.rst), the first sign-off. The RTL is that
-of commit 1fd513d, and the flow scripts, constraints and settings of the stages up to the ECO are
-the same in all four releases.
+passed` (runs/release_1_3.rst). It recovered leakage by threshold-voltage
+swaps on the routed database: standard-cell leakage fell by 78.6% at TT and
+the sign-off leakage to 0.816 mW. Release 1.2 is a clean clone of commit
+c426708 (runs/release_1_2.rst), release 1.1 of commit 1d972a4
+(runs/release_1_1.rst), and release 1.0 of commit a92f328
+(runs/release_1_0.rst), the first sign-off. The release 1.3 database is
+built from the RTL of commit 1fd513d, and the flow scripts, constraints and
+settings of the stages up to the ECO are the same in all five releases.
 
-Nothing is open. Noticed and left: the sign-off skew figure is 106.1 ps,
-set by the first stage of the core reset synchronizer, which hangs on an
-upper branch of the register tree 83 ps ahead of the mean; every other
-register lies between 266.5 and 322.5 ps at SS.
+@OPEN@
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
