@@ -23,3 +23,18 @@ max = 0.817
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the ECO's own figures: the 21 cells of the change, none taken out or moved
+[[goal]]
+figure = "cells_added"
+max = 21
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# 46 touched nets and the neighbours that the router moves out of their way; the
+# development build of the stage rerouted 52
+[[goal]]
+figure = "nets_rerouted"
+max = 60
