@@ -11,7 +11,9 @@ give what the chip must provide around the block and what the hand-off views
 contain.
 
 Limits quoted here are the specification's. Measured figures come from the
-release 1.0 build, a clean build of commit a92f328. Some were read from an
+release 1.0 build, a clean build of commit a92f328. Release 1.4 adds 21
+cells to the release 1.3 database and moves none, and its pins, straps and
+outline are those of release 1.0 (see "Views of release 1.4"). Some were read from an
 earlier build of the same stage inputs, whose routed DEF and ECO are
 identical. Release 1.3 changed only the masters of standard cells after the
 ECO, to twins of the same footprint, so pins, straps, outline and wires are
@@ -897,6 +899,13 @@ shift models, or times the block flat with the netlist, the SPEF and the
 mode's SDC. The sign-off run
 writes separate exports of the final database under ``build/signoff/ssbs``,
 which it analyses. The hand-off set is the one in ``build/ssbs/views``.
+
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is the ECO of the release 1.3 database, and its views are
+written by ``make eco-views`` to ``build/ssbs_eco/views`` in the same way
+from ``build/ssbs_eco/irq.odb``. ``make signoff`` writes both sets. @VIEWS@
 
 Liberty model accuracy
 ~~~~~~~~~~~~~~~~~~~~~~

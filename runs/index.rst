@@ -190,3 +190,15 @@ Overflow and DRC count are given once the design is routed.
      - 9,495
      - 70,379
      - release_1_3.rst
+   * - release 1.4
+     - 8b1860f, clean clone
+     - release 1.3 rebuilt and signed off, ECO of the CRC-fail interrupt,
+       views of both, both sign-off runs, own checks, @VERDICT@
+     - @WNS@ (sign-off)
+     - 0
+     - @HOLD@
+     - 0
+     - 0
+     - @AREA@
+     - 70,400
+     - release_1_4.rst

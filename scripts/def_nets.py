@@ -5,6 +5,7 @@
     def_nets.py scandef BASE STITCHES OUT            scan DEF with the new registers after their neighbours
     def_nets.py wires ROUTED TOUCHED OUT             touched nets' wiring as wire encoder calls for openroad
     def_nets.py moved EDITED ROUTED NEAR OUT         nets of NEAR whose wiring the route changed
+    def_nets.py classes DEF NAMES                    class of each named net by its use and pins
 """
 import re
 import sys
@@ -199,12 +200,35 @@ def moved(edited, routed, near, out):
     print(f'def_nets: the route moved {len(names)} of {len(read_touched(near))} nets near the touched ones')
 
 
+def classes(path, names_file):
+    _, nets, _, _ = read_nets(path)
+    for name in read_touched(names_file):
+        if name not in nets:
+            sys.exit(f'def_nets: net {name} is not in {path}')
+        text = ' '.join(line.strip() for line in nets[name])
+        pins = re.findall(r'\( (\S+) (\S+) \)', text.split('+')[0])
+        kinds = {pin for _, pin in pins}
+        if '+ USE CLOCK' in text:
+            kind = 'clock'
+        elif 'SE' in kinds:
+            kind = 'scan enable'
+        elif 'SI' in kinds:
+            kind = 'scan stitch and data'
+        elif any(inst == 'PIN' for inst, _ in pins):
+            kind = 'port'
+        else:
+            kind = 'data'
+        print(f'{kind:22s} {len(pins):3d} pins  {name}')
+
+
 if __name__ == '__main__':
     command = sys.argv[1] if len(sys.argv) > 1 else ''
     if command == 'compare' and len(sys.argv) == 5:
         sys.exit(compare(*sys.argv[2:]))
     elif command == 'scandef' and len(sys.argv) == 5:
         scandef(*sys.argv[2:])
+    elif command == 'classes' and len(sys.argv) == 4:
+        classes(*sys.argv[2:])
     elif command == 'moved' and len(sys.argv) == 6:
         moved(*sys.argv[2:])
     elif command == 'wires' and len(sys.argv) == 5:

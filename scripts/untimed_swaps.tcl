@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # swapped cells of the leakage recovery that lie on no timed path in one mode, by the
 # net class they serve: the scan enable tree, the scan stitch, the scan outputs, logic
-# that a tie cell holds (an input of the cell or of a cell it drives), or other
+# that tie cells hold constant (an input of the cell or of a cell it drives), cells whose
+# output drives nothing, or other
 set mode $::env(MODE)
 read_db $run/recover.odb
 source [file join [file dirname [info script]] .. flow rvt.tcl]
@@ -50,31 +51,50 @@ proc endpoints {inst} {
   return $found
 }
 
-# an input driven by a tie cell, directly or through buffers and inverters
-proc tie_fed {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
+# a net held constant: driven by a tie cell, or by logic whose inputs are all held
+set constants {}
+proc constant_net {net {depth 0}} {
+  set name [$net getName]
+  if {[dict exists $::constants $name]} {
+    return [dict get $::constants $name]
+  }
+  set held 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && $depth < 12} {
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      set held 1
+    } elseif {![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] && ![[$driver getMaster] isBlock]} {
+      set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}}]
+      set held [expr {[llength $inputs] > 0}]
+      foreach input $inputs {
+        if {![constant_net $input [expr {$depth + 1}]]} {
+          set held 0
+          break
         }
       }
-      if {$driver eq ""} break
-      set master [[$driver getMaster] getName]
-      if {[string match TIE* $master]} {
-        return 1
-      }
-      if {![regexp {^(BUF|INV|HB)} $master]} break
-      set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    }
+  }
+  dict set ::constants $name $held
+  return $held
+}
+
+# an input of the cell is held constant
+proc tie_fed {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [constant_net [$iterm getNet]]} {
+      return 1
     }
   }
   return 0
 }
 
-# the cell, or a cell that it drives through buffers, has an input held by a tie cell
+# the cell, or a cell that it drives through buffers, has an input held constant
 proc tie_masked {inst} {
   if {[tie_fed $inst]} {
     return 1
@@ -98,7 +118,7 @@ proc tie_masked {inst} {
 proc net_class {inst} {
   set ends [endpoints $inst]
   if {![llength $ends]} {
-    return [expr {[tie_masked $inst] ? "tie_fed" : "other"}]
+    return unloaded
   }
   set classes {}
   foreach end $ends {
@@ -123,7 +143,7 @@ proc net_class {inst} {
 }
 
 set input [open $run/recover_swaps.txt]
-set counts {scan_enable 0 scan_stitch 0 scan_output 0 tie_fed 0 other 0}
+set counts {scan_enable 0 scan_stitch 0 scan_output 0 tie_fed 0 unloaded 0 other 0}
 set others {}
 set swapped 0
 while {[gets $input line] >= 0} {

@@ -185,8 +185,10 @@ worst setup path.
   did; the swaps made are then checked at 16 ps in fresh sessions.
 - OpenSTA leaves most swapped cells untimed in the shift mode, since it
   passes no clock through a gate whose SE is held at 1 (56,531 of 60,151
-  on no timed path), and 1,291 in the func mode. They were counted, not
-  examined one by one; sign-off times both modes over the whole design.
+  on no timed path), and 1,291 in the func mode. `make untimed-report`
+  classifies them: in func mode 289 lie on the scan enable tree, which is constant there, tie cells hold the inputs of 898 or of the cells they drive, and 104 drive nothing (runs/release_1_4.rst). None is functional logic
+  on a path that the constraints leave out. Sign-off times both modes over
+  the whole design.
 - Fill cells keep the flavour that they were given at routing; their
   leakage is not counted by the kit's Liberty, which has no fill cells.
 - `make recovery-report` cuts the SRAM outputs to apply the workload's
@@ -201,6 +203,28 @@ worst setup path.
   clock arrivals that its budget and capture refer to. The worst slack rose
   by 4.4 ps.
 
+- The ECO's detailed router moved six nets that the ECO did not touch
+  out of the way of the touched ones, so the wires of 31 existing nets
+  differ from release 1.3 where the change asked for 25 (a miss of the
+  target that no untouched net be routed again); every one is listed in
+  runs/release_1_4.rst. Holding all other nets fixed left corner-spacing
+  violations that sign-off found, because the router does not check every
+  spacing rule against special wiring.
+- The four new flops lie 9.6 to 24.2 µm from their neighbours, since no
+  span of fill wide enough for an SDFH, and clear of other nets' wires,
+  lies nearer; their clock nets grew by that length.
+- The router's own checker reports corner spacing and end-of-line
+  violations in the ECO's routed area that sign-off passes, as it does on
+  the release 1.3 wiring (103 in a 40 x 40 µm box); the ECO stage acts only
+  on those that involve a net it routed.
+- The reset sweep of the patched bench puts each fail verdict at a fixed
+  offset before an APB reset, but does not arrange for a decision record to
+  be crossing when the fail arrives, where the event can meet the reset from
+  further ahead (runs/crc_irq_tests_on_base.rst).
+- The ECO's mutants run only in `make signoff`; CI runs the patched design
+  and bench (`make check-eco-function`) and the new tests on the release 1.3
+  RTL (`make eco-tests-on-base`).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -213,27 +237,30 @@ worst setup path.
 | tests/clock_gates/ | clock-gate monitor beside the sign-off benches |
 | tests/scan_shift/ | Icarus shift of a pattern through every chain of the hand-off netlist, with the kit's cell models |
 | tests/bad_inputs/ | each own check run on a broken copy of its input |
+| eco/ | the release 1.4 patch of RTL, model, bench and design description, the script that applies it to a copy, and the run of the new tests on the release 1.3 RTL |
 | constraints/ | SDC by mode: func, shift, and the merged flow SDC |
 | flow/ | ORFS synthesis settings and the OpenROAD stages |
 | scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its tables, leakage and slack reports, layout picture, probes quoted in runs/ |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations of release 1.3 and of the ECO, their shared part, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
 ## Tools
 
 The flow needs Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with
-its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
-`signoff`, the project's sign-off command. Only a SIGNOFF PASS from
-`signoff run signoff/ssbs.toml` signs the block off.
+its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq, patch
+and `signoff`, the project's sign-off command. Only a SIGNOFF PASS from
+`signoff run signoff/ssbs.toml` signs release 1.3 off, and from
+`signoff run signoff/ssbs_eco.toml` release 1.4.
 
 ## Use
 
     make check         # the test command: sign-off function checks, model self-check,
                        # four-state and clock-gate checks, flow through global placement,
-                       # early sign-off and the floorplan and scan check
-    make signoff       # every stage to GDS, the hand-off views, the whole sign-off run
-                       # and the own checks of the final database
+                       # early sign-off, the floorplan and scan check, the patched design
+                       # and bench of the ECO, and the new tests on the release 1.3 RTL
+    make signoff       # every stage to GDS, the ECO, the hand-off views of both, both
+                       # sign-off runs and the own checks of both final databases
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
     make final         # clock tree, routing, ECO, fill and GDS
@@ -245,6 +272,10 @@ its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq and
                              # after the leakage recovery
     make check-scan-shift    # a pattern through every chain of the hand-off netlist
     make check-bad-inputs    # each own check on a broken copy of its input
+    make untimed-report      # swapped cells on no timed path, by the net they serve
+    make eco-stage           # the release 1.4 ECO on build/ssbs/recover.odb, in build/ssbs_eco
+    make eco-views           # the ECO's GDS and hand-off views in build/ssbs_eco/views
+    make eco-bad-inputs      # the ECO's own checks on broken copies of their inputs
 
 `build/` holds every result and is rebuilt from committed files. A stage is
 redone when the content of its inputs changes. `make signoff
