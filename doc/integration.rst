@@ -905,7 +905,17 @@ Views of release 1.4
 
 Release 1.4 is the ECO of the release 1.3 database, and its views are
 written by ``make eco-views`` to ``build/ssbs_eco/views`` in the same way
-from ``build/ssbs_eco/irq.odb``. ``make signoff`` writes both sets. @VIEWS@
+from ``build/ssbs_eco/irq.odb``. ``make signoff`` writes both sets. Against release 1.3 the LEF is unchanged,
+byte for byte. The GDS, both netlists, both SPEF files and the scan DEF
+change with the 21 new cells, the four new chain members and the routed
+nets. The two SDC files change only where they list registers: each list
+that holds a register's neighbour now holds the new register as well. The
+four Liberty models are written again and pass the same comparison with the
+block (MODEL COMPARISON PASS for func and shift at SS and FF); their area
+rises from 14,999.8 to 15,002.8 µm², and 240 of the values in each func
+model (250 in each shift model) move, by up to 2.7 ps at SS and 0.7 ps at
+FF. A chip that placed the release 1.3 views keeps the placement and
+must take the new netlist, GDS, SPEF, SDC, scan DEF and Liberty.
 
 Liberty model accuracy
 ~~~~~~~~~~~~~~~~~~~~~~

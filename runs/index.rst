@@ -193,12 +193,12 @@ Overflow and DRC count are given once the design is routed.
    * - release 1.4
      - 8b1860f, clean clone
      - release 1.3 rebuilt and signed off, ECO of the CRC-fail interrupt,
-       views of both, both sign-off runs, own checks, @VERDICT@
-     - @WNS@ (sign-off)
+       views of both, both sign-off runs, own checks, PASS
+     - +7.9 (sign-off)
      - 0
-     - @HOLD@
+     - +5.7 func and shift
      - 0
      - 0
-     - @AREA@
+     - 9,498
      - 70,400
      - release_1_4.rst

@@ -284,12 +284,100 @@ routed again; these six are the miss, and sign-off's ``nets_rerouted`` of
 Sign-off
 --------
 
-@SIGNOFF@
+Both configurations ran on the release build. ``signoff/ssbs.toml``
+judges the release 1.3 database and ``signoff/ssbs_eco.toml`` the ECO's,
+with the same locked limits through ``signoff/ssbs.common.toml``. The ECO's
+``equiv`` compares its netlist with the resynthesized patched RTL and
+passed, as did ``frozen`` against the rebuilt ``recover.odb`` (ports, pins,
+pin order, outline, placement and clock tree, with the four new sinks
+excepted), and its goals:
+
+::
+
+    SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ssbs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``ssbs``)
+     - Release 1.4 (``ssbs-eco``)
+     - Goal
+   * - cells_added / cells_removed / cells_moved / cells_resized
+     -
+     - 21 / 0 / 0 / 0
+     - at most 21 / 0 / 0
+   * - nets_rerouted
+     -
+     - 52 (25 touched, 6 moved, 21 new)
+     - at most 60
+   * - cell_area_um2
+     - 9,495.06
+     - 9,498.01
+     -
+   * - setup_slack_ns / hold_slack_ns
+     - 0.007534 / 0.005747
+     - 0.007924 / 0.005747
+     -
+   * - power_mw (TT, workload, estimate)
+     - 52.346
+     - 52.350
+     -
+   * - leakage_power_mw (TT, estimate)
+     - 0.815657
+     - 0.815659
+     - at most 0.817
+   * - ir_drop_pct (estimate)
+     - 2.349
+     - 2.349
+     - at most 3
+
+The goal on ``nets_rerouted`` was set at 60 before the release run, above the
+52 of the development build, because the final rounds of the stage had not
+yet run there; the release build reached 52 as well.
 
 Timing before and after
 -----------------------
 
-@TIMING@
+``scripts/slack_report.tcl`` at every corner and in both modes, on the
+release 1.3 database (from runs/release_1_3.rst) and on the ECO's (the
+development build's ``irq.odb``, whose DEF equals the release build's line
+for line apart from its date), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3
+     - Release 1.4
+   * - func SS setup / hold
+     - +7.53 / +20.67
+     - +7.92 / +20.67
+   * - func TT setup / hold
+     - +62.22 / +12.43
+     - +62.25 / +12.43
+   * - func FF setup / hold
+     - +87.53 / +5.75
+     - +87.51 / +5.75
+   * - shift SS setup / hold
+     - +451.09 / +39.01
+     - +451.44 / +38.94
+   * - shift TT setup / hold
+     - +566.61 / +19.38
+     - +566.80 / +19.72
+   * - shift FF setup / hold
+     - +632.61 / +10.80
+     - +632.90 / +10.78
+
+The worst func setup at SS rose by 0.39 ps and stays within half a
+picosecond of release 1.3's. No new path sets it. The worst path through a
+new cell has +243.9 ps at SS in func mode: the core reset from
+``u_core_reset_sync/second_stage`` through ``crc_fail_event_reset`` into
+``event_crc_fail``. The path from the new record bit into
+``irq_status[4]`` has +544.5 ps under the one-period bound of the
+crossing. Every new cell keeps the 16 ps guard in func, shift and the
+merged constraints (``reports/irq_check_*.rpt``), so all 21 stay RVT.
 
 Scan
 ----
@@ -309,7 +397,10 @@ after its neighbour and each segment's MAXBITS counted again:
         9    647          -0.14
     mean 647.9, largest deviation 0.48%
 
-Release 1.3 had 647 flops in chain 8 and a mean of 647.6.
+Release 1.3 had 647 flops in chain 8 and a mean of 647.6. The shift
+simulation of the ECO's hand-off netlist and scan DEF (``make
+eco-scan-shift``) ended ``12 of 12 chains pass, 1301 shift cycles`` and
+``SCAN SHIFT PASS``.
 
 Swapped cells on no timed path
 ------------------------------
@@ -367,4 +458,55 @@ gates back.
 Release run
 -----------
 
-@RELEASE@
+Release 1.4 is a clean clone of commit 8b1860f with an empty ``build/``,
+which ran ``make signoff NUM_CORES=8`` from 04:33:42 to 07:02:22 (2 h 29
+min). Its last lines:
+
+::
+
+    ECO: 5 passed, 0 failed
+    LEF of the ECO equals release 1.3's
+    15 passed, 0 failed
+
+In the same clone, on that build, ``signoff run signoff/ssbs.toml
+--release`` ended ``SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and ``signoff run
+signoff/ssbs_eco.toml --release`` ended ``SIGNOFF PASS ssbs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+
+How long each part took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Minutes
+   * - synthesis, floorplan, grid, scan swap
+     - 4
+   * - placement and detailed placement
+     - 9
+   * - clock tree
+     - 6
+   * - routing
+     - 40
+   * - timing ECO and leakage recovery with their checks
+     - 25
+   * - release 1.3 GDS, views, sign-off, own checks
+     - 17, 10, 28
+   * - ECO synthesis (beside the views)
+     - 2
+   * - ECO stage: edit, three routing rounds, comparison, guard checks
+     - 28
+   * - ECO GDS, views, sign-off, own checks
+     - 1, 17, 11, 7
+
+The ECO's parts ran beside the views, sign-off and checks of release 1.3,
+the ECO stage at 4 threads. The own checks of release 1.4 are targets,
+clocks, recovery-report, untimed-report, four-state, scan shift and bad
+inputs of release 1.3, the ECO's scan shift through all 12 chains of its
+netlist, the new tests on the release 1.3 RTL, the ECO's bad inputs and
+the LEF comparison, and the views of both. The ``ssbs-eco`` rows of
+runs/signoff.csv were recorded by a ``--record`` run on the development
+build before the release commit, and the release build's figures lay within
+2% of them (``record``, 17 of 17).
+
+What was not run: the ECO's early check (CI runs ``--early`` on the release
+1.3 placement only), and a flat timing of the new logic at a chip level.

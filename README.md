@@ -12,22 +12,22 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout after the leakage recovery (release 1.3, build of commit
-615a738), with fill: RVT cells teal, LVT cells grey, SLVT cells orange,
+Routed layout of release 1.4 (the ECO on the release 1.3 database, build of
+commit 8b1860f), with fill: RVT cells teal, LVT cells grey, SLVT cells orange,
 SRAM macros blue, M8 and M9 supply straps, soft blockages green. Fill cells
 keep the flavour that they were given at routing, which is why long orange
 and grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Status
 
-Release 1.4 is signed off. It is a clean clone of commit @COMMIT@ with an
-empty `build/`, which ran `make signoff` at 8 threads in @TIME@: every stage
+Release 1.4 is signed off. It is a clean clone of commit 8b1860f with an
+empty `build/`, which ran `make signoff` at 8 threads in 2 h 29 min: every stage
 of release 1.3 to its GDS, the ECO of release 1.4 on that database, the views
 of both with their read-back and model comparison, `signoff run
-signoff/ssbs.toml`, which ended `@BASE_VERDICT@`, `signoff run
-signoff/ssbs_eco.toml`, which ended `@ECO_VERDICT@`, and the project's own
-checks, `@OWN@`. `signoff run --release` on that build ended `@BASE_RELEASE@`
-for the base configuration and `@ECO_RELEASE@` for the ECO's
+signoff/ssbs.toml`, which ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, `signoff run
+signoff/ssbs_eco.toml`, which ended `SIGNOFF PASS ssbs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and the project's own
+checks, `15 passed, 0 failed`. `signoff run --release` on that build ended `SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+for the base configuration and `SIGNOFF PASS ssbs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` for the ECO's
 (runs/release_1_4.rst). The figures below come from that build unless their
 source says otherwise.
 
@@ -43,8 +43,14 @@ alone it holds no earlier count to compare the next record with, so the
 record gains one event bit (bit 105) and the core one event flop. The ECO
 stage (`flow/irq_eco.tcl`) adds 21 cells (four RVT scan flops on their
 neighbours' clock nets and chains, 17 RVT gates) next to the cells they join,
-takes out only the fill in their way, moves no cell and routes the 46 nets
-it touched (25 existing, 21 new). @NETS@ The LEF equals release 1.3's. The
+takes out only the fill in their way (110 fill cells), moves no cell and
+routes the 46 nets it touched (25 existing, 21 new); the detailed router
+also moved six untouched nets out of their way, a miss listed below. Setup
+at SS rose from +7.5 to +7.9 ps, hold stayed at +5.7 ps at FF, and every new
+cell keeps the 16 ps guard. The LEF equals release 1.3's. The figures in
+the targets table are release 1.3's; release 1.4 adds 21 cells (70,400
+placed) and 2.9 µm² of cell area, and its other figures equal them within
+the rounding shown (runs/release_1_4.rst). The
 specification's "Functional ECO of release 1.4" describes the stage.
 
 | Release | Commit | Changes |
@@ -53,7 +59,7 @@ specification's "Functional ECO of release 1.4" describes the stage.
 | 1.1 | 1d972a4 | Liberty models: func and shift at SS and FF, derates carried, minimum clock-to-output in a second file for min analysis, every arc compared with the block in `make views` |
 | 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
 | 1.3 | 615a738 | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
-| 1.4 | @COMMIT@ | CRC-fail interrupt (IRQ_STATUS and IRQ_ENABLE bit 4) as a functional ECO on the release 1.3 database: 21 cells added, none moved, 46 nets routed; patch of RTL, model and bench; ECO sign-off configuration with a frozen check |
+| 1.4 | 8b1860f | CRC-fail interrupt (IRQ_STATUS and IRQ_ENABLE bit 4) as a functional ECO on the release 1.3 database: 21 cells added, none moved, 46 nets routed; patch of RTL, model and bench; ECO sign-off configuration with a frozen check |
 
 Release 1.3 is a clean clone of commit 615a738, which ran `make signoff` in
 1 h 59 min (`SIGNOFF PASS ssbs: 29 passed`, own checks `7 passed, 0
@@ -67,7 +73,11 @@ c426708 (runs/release_1_2.rst), release 1.1 of commit 1d972a4
 built from the RTL of commit 1fd513d, and the flow scripts, constraints and
 settings of the stages up to the ECO are the same in all five releases.
 
-@OPEN@
+Open: the router moved six nets that the ECO did not touch (target: no
+untouched net rerouted). Noticed and left: the sign-off skew figure is
+106.1 ps, set by the first stage of the core reset synchronizer, which hangs
+on an upper branch of the register tree 83 ps ahead of the mean; every other
+register lies between 266.5 and 322.5 ps at SS.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
