@@ -1,11 +1,33 @@
 DESIGN := ssbs
 BUILD ?= build
-RUN := $(BUILD)/$(DESIGN)
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+
+# configuration of the layout flow
+# release: the layout of releases 1.0 to 1.3 (and 1.4's base), from the RTL in rtl/.
+# compact: the compact derivative of release 1.5 in its square slot, from the patched
+# RTL of release 1.4 in build/eco, synthesized with constants and unused ports
+# propagated across the kept module boundaries. Both run the same stage scripts; the
+# plan file in flow/plans holds what differs in the floorplan and its check.
+CONFIG ?= release
+ifeq ($(CONFIG),compact)
+RUN ?= $(BUILD)/$(DESIGN)_compact
+DESIGN_JSON := $(BUILD)/eco/design.json
+SIGNOFF_NAME := $(DESIGN)_compact
+SYNTH_SETTINGS := SYNTH_OPT_HIER=1
+else ifeq ($(CONFIG),release)
+RUN ?= $(BUILD)/$(DESIGN)
+DESIGN_JSON := design.json
+SIGNOFF_NAME := $(DESIGN)
+SYNTH_SETTINGS :=
+else
+$(error CONFIG is release or compact, not $(CONFIG))
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
+export FLOW_PLAN := $(abspath flow/plans/$(CONFIG).tcl)
 
 export DESIGN_NAME := $(DESIGN)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -28,8 +50,10 @@ detail: $(RUN)/detail.odb
 HASH := $(RUN)/hash
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC_FILES := $(filter-out %_func.sdc %_shift.sdc,$(SDC_FILES))
-inputs_synth := design.json flow/config.mk $(RTL_FILES)
-inputs_floorplan := flow/common.tcl flow/floorplan.tcl $(FLOW_SDC_FILES) $(HASH)/synth
+inputs_synth := $(DESIGN_JSON) flow/config.mk $(RTL_FILES)
+inputs_floorplan := flow/common.tcl flow/floorplan.tcl $(FLOW_PLAN) $(FLOW_SDC_FILES) $(HASH)/synth
+# settings that are no file's content: the synthesis settings of the configuration
+hash_extra_synth := $(SYNTH_SETTINGS)
 inputs_grid := flow/common.tcl flow/power_grid.tcl $(HASH)/floorplan
 inputs_scan := flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES) $(HASH)/grid
 inputs_place := flow/common.tcl flow/place.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/scan
@@ -43,13 +67,13 @@ $(HASH)/detail: $(HASH)/place
 
 $(HASH)/%: FORCE
 	@mkdir -p $(@D)
-	@cat $(inputs_$*) | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@{ cat $(inputs_$*); printf '%s' "$(hash_extra_$*)"; } | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # synthesis by ORFS
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(RUN_DIR)/orfs \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" $(SYNTH_SETTINGS)
 ORFS_RESULTS = $(RUN_DIR)/orfs/results/asap7/$(DESIGN)/base
 ORFS_REPORTS = $(RUN_DIR)/orfs/reports/asap7/$(DESIGN)/base
 
@@ -87,7 +111,7 @@ $(RUN)/detail.odb: $(HASH)/detail | $(RUN)/place.odb
 
 # constraints and taps of the placed database against the limits
 early: $(RUN)/place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RUN)/place.odb --out $(BUILD)/signoff/$(DESIGN).early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RUN)/place.odb --out $(BUILD)/signoff/$(SIGNOFF_NAME).early
 
 # floorplan and scan targets of the placed database
 CHECK_DB ?= $(RUN)/place.odb
@@ -110,7 +134,7 @@ check-clock-gates:
 
 # the test command: every check runs, and the count of failures decides
 CHECKS := check-model check-function check-four-state check-clock-gates early check-floorplan check-eco-function \
-  eco-tests-on-base
+  eco-tests-on-base compact-early
 check:
 	@passed=0; failed=0; \
 	for target in $(CHECKS); do \
@@ -119,6 +143,13 @@ check:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# constraints, taps, floorplan and scan targets of the compact derivative's placed database
+.PHONY: compact-early
+compact-early:
+	@$(MAKE) --no-print-directory eco-source && \
+	status=0; $(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) early || status=1; \
+	$(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) check-floorplan || status=1; exit $$status
 
 clean:
 	rm -rf $(RUN)
@@ -133,7 +164,7 @@ final: $(RUN)/final.gds
 
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
-inputs_cts := flow/common.tcl flow/cts.tcl $(SDC_FILES) $(HASH)/detail
+inputs_cts := flow/common.tcl flow/cts.tcl $(FLOW_PLAN) $(SDC_FILES) $(HASH)/detail
 inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
 inputs_eco := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(HASH)/route
 inputs_recover := flow/common.tcl flow/rvt.tcl flow/recover.tcl flow/recover_apply.tcl flow/recover_check.tcl \
@@ -210,7 +241,9 @@ targets:
 # of its pins; a wrapper around it is then timed arc by arc against the block.
 VIEW_DB ?= $(RUN)/recover.odb
 VIEW = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit
-VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads 2 -no_init -exit
+# The four models' sessions run side by side at FANOUT_THREADS each.
+FANOUT_THREADS ?= 2
+VIEW_SHARED = VIEW_DB=$(abspath $(VIEW_DB)) $(OPENROAD) -threads $(FANOUT_THREADS) -no_init -exit
 STA ?= sta
 READ_VIEW = VIEW_DIR=$(abspath $(RUN))/views sh scripts/run_view_read.sh
 MODELS := func:SS func:FF shift:SS shift:FF
@@ -258,20 +291,23 @@ views: $(VIEW_DB)
 # leakage and slack before and after the recovery
 # The leakage takes the workload's activity from the sign-off run's power check, so
 # it follows that run.
-ACTIVITY ?= $(BUILD)/signoff/$(DESIGN)/activity/activity.tcl
+ACTIVITY ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 RECOVERY_REPORTS = $(foreach corner,TT SS,leakage:$(1):$(corner):func) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF,slack:$(1):$(corner):$(mode)))
+# The eight reports of a database run FANOUT_JOBS at a time, at FANOUT_THREADS each.
+FANOUT_JOBS ?= 8
 .PHONY: recovery-report
 recovery-report: $(RUN)/recover.odb
 	@mkdir -p $(RUN)/reports/recovery
 	@for db in eco recover; do \
-	  status=0; pids=""; \
+	  status=0; pids=""; jobs=0; \
 	  for report in $(call RECOVERY_REPORTS,$$db); do \
 	    set -- $$(echo $$report | tr : ' '); \
 	    REPORT_DB=$(RUN)/$$2.odb REPORT_SPEF=$(RUN)/$$2.spef REPORT_CORNER=$$3 REPORT_MODE=$$4 \
 	      REPORT_ACTIVITY=$(ACTIVITY) REPORT_OUT=$(RUN)/reports/recovery/$$1_$$2_$$4_$$3.rpt \
-	      $(OPENROAD) -threads 2 -no_init -exit scripts/$${1}_report.tcl \
-	      > $(RUN)/logs/recovery_$$1_$$2_$$4_$$3.log 2>&1 & pids="$$pids $$!"; \
+	      $(OPENROAD) -threads $(FANOUT_THREADS) -no_init -exit scripts/$${1}_report.tcl \
+	      > $(RUN)/logs/recovery_$$1_$$2_$$4_$$3.log 2>&1 & pids="$$pids $$!"; jobs=$$((jobs + 1)); \
+	    if [ $$jobs -ge $(FANOUT_JOBS) ]; then for pid in $$pids; do wait $$pid || status=1; done; pids=""; jobs=0; fi; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  test $$status -eq 0 || { echo "a leakage or slack report of $$db failed, see $(RUN)/logs/recovery_*.log"; exit 1; }; \
@@ -290,44 +326,89 @@ untimed-report: $(RUN)/recover.odb
 	done
 
 # scan shift through every chain of the hand-off netlist
+# The release configuration keeps its check folders in build/, the compact one in its run.
+CHECKS_DIR := $(if $(filter release,$(CONFIG)),$(BUILD),$(RUN)/checks)
 BREAK_CHAIN ?=
 check-scan-shift:
-	sh tests/scan_shift/run.sh $(RUN)/views/$(DESIGN).v $(RUN)/views/$(DESIGN).scandef $(BUILD)/scan_shift $(BREAK_CHAIN)
+	sh tests/scan_shift/run.sh $(RUN)/views/$(DESIGN).v $(RUN)/views/$(DESIGN).scandef $(CHECKS_DIR)/scan_shift $(BREAK_CHAIN)
 
 # each own check on a broken copy of its input, which it must fail
 check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb $(RUN)/recover.odb
-	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(BUILD)/bad_inputs
+	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(CHECKS_DIR)/bad_inputs
 
-# The whole sign-off: every stage to GDS, the views, the command and the project's own
-# checks, for the release 1.3 layout and for the ECO on it. The ECO's stage, views,
-# sign-off and checks run beside the views, sign-off and checks of release 1.3. Every
-# check runs, and the count of failures decides.
+# The whole sign-off of all three configurations: every stage to GDS, the views, the
+# command and the project's own checks, for the release 1.3 layout, for the ECO of
+# release 1.4 on it, and for the compact derivative of release 1.5. Every check runs,
+# and the count of failures decides.
+#
+# Thread plan, for 15 cores: the release 1.3 layout runs at NUM_CORES (8) beside the
+# compact derivative's at COMPACT_CORES (6), 14 threads. Once release 1.3's GDS is
+# written, its views, sign-off and checks run at POST_CORES (4) beside the ECO's stage,
+# views, sign-off and checks at ECO_CORES (4), while the compact flow goes on at 6: 14
+# again. The fixed fan-outs (the four models of the views, the eight recovery reports)
+# run at one thread a process and at most FANOUT_JOBS processes at a time, within the
+# threads of their configuration. Each sign-off run of the command uses up to 4.
 SIGNOFF_ARGS ?=
+COMPACT_CORES := 6
+POST_CORES := 4
+POST = NUM_CORES=$(POST_CORES) FANOUT_THREADS=1 FANOUT_JOBS=$(POST_CORES)
 SIGNOFF_CHECKS := targets clocks recovery-report untimed-report check-four-state check-scan-shift check-bad-inputs
-ECO_CHECKS := eco-scan-shift eco-tests-on-base eco-bad-inputs
+COMPACT_CHECKS := check-floorplan targets clocks recovery-report untimed-report check-scan-shift check-bad-inputs
+ECO_CHECKS := eco-scan-shift eco-def-touched eco-tests-on-base eco-bad-inputs
 ECO_LOG := $(BUILD)/logs/eco_signoff.log
-# runs each check target of its argument, counting into passed and failed
+COMPACT_LOG := $(BUILD)/logs/compact_signoff.log
+# runs each check target of its first argument with the settings of its second,
+# counting into passed and failed
 RUN_CHECKS = for target in $(1); do \
-  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+  if $(MAKE) --no-print-directory $$target $(2); then passed=$$((passed + 1)); \
   else failed=$$((failed + 1)); echo "check failed: $$target"; fi; \
   done
-.PHONY: signoff check-scan-shift check-bad-inputs eco-signoff
-signoff: $(RUN)/final.gds
+# adds the counts that a part's log ends with, "NAME: P passed, F failed", or counts
+# one failure if it has none
+ADD_COUNTS = part_passed=$$(sed -n 's/^$(1): \([0-9]*\) passed.*/\1/p' $(2) | tail -1); \
+  part_failed=$$(sed -n 's/^$(1): [0-9]* passed, \([0-9]*\) failed/\1/p' $(2) | tail -1); \
+  passed=$$((passed + $${part_passed:-0})); failed=$$((failed + $${part_failed:-0})); \
+  grep -q "^$(1): [0-9]* passed, [0-9]* failed" $(2) || { failed=$$((failed + 1)); echo "check failed: $(1) did not finish"; }
+.PHONY: signoff release-signoff compact-signoff config-signoff check-scan-shift check-bad-inputs eco-signoff
+signoff:
 	@mkdir -p $(BUILD)/logs
-	@$(MAKE) --no-print-directory eco-signoff > $(ECO_LOG) 2>&1 & eco=$$!; \
+	@$(MAKE) --no-print-directory compact-signoff > $(COMPACT_LOG) 2>&1 & compact=$$!; \
 	passed=0; failed=0; \
-	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
-	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "check failed: signoff run"; fi; \
-	$(call RUN_CHECKS,$(SIGNOFF_CHECKS)); \
-	wait $$eco; echo "ECO sign-off and checks (log $(ECO_LOG)):"; grep -E "^(SIGNOFF|check failed|ECO:)" $(ECO_LOG); \
-	eco_passed=$$(sed -n 's/^ECO: \([0-9]*\) passed.*/\1/p' $(ECO_LOG) | tail -1); \
-	eco_failed=$$(sed -n 's/^ECO: [0-9]* passed, \([0-9]*\) failed/\1/p' $(ECO_LOG) | tail -1); \
-	passed=$$((passed + $${eco_passed:-0})); failed=$$((failed + $${eco_failed:-0})); \
-	grep -q "^ECO: [0-9]* passed, [0-9]* failed" $(ECO_LOG) || { failed=$$((failed + 1)); echo "check failed: ECO sign-off did not finish"; }; \
-	$(call RUN_CHECKS,eco-lef); \
+	$(MAKE) --no-print-directory release-signoff | tee $(BUILD)/logs/release_signoff.log; \
+	$(call ADD_COUNTS,RELEASE,$(BUILD)/logs/release_signoff.log); \
+	wait $$compact; echo "compact derivative's sign-off and checks (log $(COMPACT_LOG)):"; \
+	grep -E "^(SIGNOFF|check failed|COMPACT:)" $(COMPACT_LOG); \
+	$(call ADD_COUNTS,COMPACT,$(COMPACT_LOG)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# release 1.3 and the ECO of release 1.4 on it
+release-signoff: $(RUN)/final.gds
+	@$(MAKE) --no-print-directory eco-signoff > $(ECO_LOG) 2>&1 & eco=$$!; \
+	passed=0; failed=0; \
+	if $(MAKE) --no-print-directory views $(POST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
+	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "check failed: signoff run"; fi; \
+	$(call RUN_CHECKS,$(SIGNOFF_CHECKS),$(POST)); \
+	wait $$eco; echo "ECO sign-off and checks (log $(ECO_LOG)):"; grep -E "^(SIGNOFF|check failed|ECO:)" $(ECO_LOG); \
+	$(call ADD_COUNTS,ECO,$(ECO_LOG)); \
+	$(call RUN_CHECKS,eco-lef); \
+	echo "RELEASE: $$passed passed, $$failed failed"
+
+# the compact derivative, in a make of its own configuration
+compact-signoff:
+	@$(MAKE) --no-print-directory eco-source && \
+	$(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) FANOUT_THREADS=1 \
+	  FANOUT_JOBS=$(COMPACT_CORES) config-signoff
+
+# layout, views, sign-off and own checks of the configuration
+config-signoff: $(RUN)/final.gds
+	@passed=0; failed=0; \
+	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
+	if $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "check failed: signoff run"; fi; \
+	$(call RUN_CHECKS,$(COMPACT_CHECKS)); \
+	echo "COMPACT: $$passed passed, $$failed failed"
 
 # the ECO's layout, views, sign-off and own checks
 eco-signoff:
@@ -416,11 +497,20 @@ $(ECO_RUN)/final.gds: $(ECO_HASH)/irq_final | $(ECO_RUN)/irq.odb
 eco-final: $(ECO_RUN)/final.gds
 
 eco-views: $(ECO_RUN)/final.gds
-	$(MAKE) --no-print-directory -o $(ECO_RUN)/irq.odb views RUN=$(ECO_RUN) VIEW_DB=$(ECO_RUN)/irq.odb
+	$(MAKE) --no-print-directory -o $(ECO_RUN)/irq.odb views RUN=$(ECO_RUN) VIEW_DB=$(ECO_RUN)/irq.odb \
+	  NUM_CORES=$(ECO_CORES) FANOUT_THREADS=1
 
 # the hand-off LEF must not change
 eco-lef:
 	cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_RUN)/views/$(DESIGN).lef && echo "LEF of the ECO equals release 1.3's"
+
+# Own check of the ECO's target that no net it did not touch is rerouted: the DEF
+# comparison against the 46 touched nets alone. The stage's own comparison, against
+# the touched nets and those that the router moved out of their way, guards the
+# database; this one counts the miss of release 1.4, listed in signoff/pending.
+eco-def-touched:
+	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_touched.txt \
+	  > $(ECO_RUN)/reports/irq_def_touched.rpt; status=$$?; tail -2 $(ECO_RUN)/reports/irq_def_touched.rpt; exit $$status
 
 eco-scan-shift:
 	sh tests/scan_shift/run.sh $(ECO_RUN)/views/$(DESIGN).v $(ECO_RUN)/views/$(DESIGN).scandef $(BUILD)/eco_scan_shift

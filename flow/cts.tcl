@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_design $run/detail.odb
 set block [ord::get_db_block]
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before
@@ -384,7 +385,9 @@ foreach clock {clk pclk} {
 # Inside one part of a register tree the leaves near its root come up to 90 ps ahead
 # of the far ones. Each leaf buffer that drives registers only and is more than half
 # a step ahead of the clock's register mean gets delay at its input.
+set upper_leaves 0
 foreach clock {clk pclk} {
+  set upper {}
   set registers {}
   foreach entry [branch_entries $clock] {
     lappend registers {*}[branch_registers $entry]
@@ -398,6 +401,7 @@ foreach clock {clk pclk} {
       set pending [lassign $pending output]
       set net [$output getNet]
       set registers {}
+      set register_iterms {}
       set branches 0
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
@@ -409,7 +413,11 @@ foreach clock {clk pclk} {
           }
         } elseif {![[$inst getMaster] isBlock]} {
           lappend registers [odb_name $inst]/[[$iterm getMTerm] getName]
+          lappend register_iterms $iterm
         }
+      }
+      if {$branches && [llength $registers] && $plan(upper_registers)} {
+        lappend upper [list $net $register_iterms]
       }
       if {$branches || ![llength $registers] || ![is_tree_cell [$output getInst]]} continue
       set error [expr {[mean_arrival $registers] - $target}]
@@ -422,6 +430,50 @@ foreach clock {clk pclk} {
     lassign $leaf entry count
     puts [format "%s leaf %s: %d delay buffers" $clock [odb_name [$entry getInst]] $count]
     add_delay $entry $count
+  }
+
+  # registers on upper branches
+  # The builder can hang a register on a net that also drives tree buffers, high up the
+  # tree and well ahead of the mean (in release 1.3 the core reset synchronizer's first
+  # stage, 83 ps ahead, which set the skew). Where the plan asks for it, the registers
+  # of such a net that come more than half a step early move to a leaf buffer of their
+  # own on that net, which counts as one step, with delay buffers ahead of it for the rest.
+  foreach item $upper {
+    lassign $item net iterms
+    set early {}
+    foreach iterm $iterms {
+      set arrival [clock_pin_arrival [odb_name [$iterm getInst]]/[[$iterm getMTerm] getName] slow]
+      if {$arrival ne "" && $arrival - $target < -$step / 2} {
+        lappend early [list $iterm $arrival]
+      }
+    }
+    if {![llength $early]} continue
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $early {lindex $item 1}]] / [llength $early]}]
+    set count [expr {int(round(($target - $mean) / $step))}]
+    set buffer [odb::dbInst_create $block $clock_buffer upper_leaf_$upper_leaves]
+    set output [odb::dbNet_create $block upper_leaf_net_$upper_leaves]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set xs {}
+    set ys {}
+    foreach item $early {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s upper branch %s: %d registers %.1f ps ahead of the mean %.1f, a leaf buffer and %d delay buffers" \
+      $clock [$net getName] [llength $early] [expr {$target - $mean}] $target [expr {max(0, $count - 1)}]]
+    if {$count > 1} {
+      add_delay [$buffer findITerm A] [expr {$count - 1}]
+    }
+    incr upper_leaves
   }
   estimate_parasitics -placement
 }

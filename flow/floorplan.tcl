@@ -41,20 +41,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# outline frozen with the RTL
-# The specification derives it from 52% utilization at 1.5:1 on the trial netlist, and
-# it stays fixed from then on, so a later netlist only changes the utilization.
-set core_width 206.55
-set core_height 137.70
+# outline, macro places, fence and pins of the configuration's plan
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
+puts "floorplan plan $plan(name)"
+set core_width $plan(core_width)
+set core_height $plan(core_height)
 
-# plan of a 192 um by 128 um core, scaled to the frozen outline
+# plan coordinates scaled to the outline
 proc plan_x {x} {
-  global core_width
-  expr {$x * $core_width / 192.0}
+  global core_width plan
+  expr {$x * $core_width / $plan(plan_width)}
 }
 proc plan_y {y} {
-  global core_height
-  expr {$y * $core_height / 128.0}
+  global core_height plan
+  expr {$y * $core_height / $plan(plan_height)}
 }
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
@@ -85,22 +85,13 @@ proc build_core {} {
     -core_area [list $left $bottom $right $top]
   source $::platform/openRoad/make_tracks.tcl
 
-  # RE buffer halves face each other across a 14 um channel at the west edge
+  # macros at the plan's places
   set rams [macros_of fakeram_256x128]
-  set width [expr {[[[lindex $rams 0] getMaster] getWidth] / double($dbu)}]
-  set channel 14.0
-  place_macro -macro_name [[lindex $rams 0] getName] -location [list $left $bottom] -orientation MY
-  place_macro -macro_name [[lindex $rams 1] getName] \
-    -location [list [expr {$left + $width + $channel}] $bottom] -orientation R0
-
-  # LLR banks as two facing pairs, the second flush with the east edge
   set banks [macros_of fakeram_256x64]
-  set channel 12.0
-  set pair_a [snap [expr {$left + [plan_x 91]}] $site_width]
-  set pair_b [expr {$right - 2 * $width - $channel}]
-  foreach bank $banks x [list $pair_a [expr {$pair_a + $width + $channel}] $pair_b [expr {$pair_b + $width + $channel}]] \
-    orient {MY R0 MY R0} {
-    place_macro -macro_name [$bank getName] -location [list $x $bottom] -orientation $orient
+  set width [expr {[[[lindex $rams 0] getMaster] getWidth] / double($dbu)}]
+  foreach place [plan_macro_places $rams $banks $left $bottom $right $top $width] {
+    lassign $place inst x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
 
   tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -130,18 +121,39 @@ puts $sizing
 # The placer then leaves the pin side of each channel open for its routes, while
 # repair can still put buffers there.
 proc channel_mouth {west east} {
-  global dbu halo
+  global dbu halo block
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set x0 [expr {[$west_box xMax] / double($dbu) + $halo}]
   set x1 [expr {[$east_box xMin] / double($dbu) - $halo}]
-  set top [expr {[$west_box yMax] / double($dbu)}]
-  create_blockage -region [list $x0 [expr {$top - 4}] $x1 [expr {$top + $halo + 2}]] -soft
+  if {[$west_box yMin] == [[$block getCoreArea] yMin]} {
+    # a pair on the south edge opens north
+    set top [expr {[$west_box yMax] / double($dbu)}]
+    create_blockage -region [list $x0 [expr {$top - 4}] $x1 [expr {$top + $halo + 2}]] -soft
+  } else {
+    # a pair on the north edge opens south
+    set bottom [expr {[$west_box yMin] / double($dbu)}]
+    create_blockage -region [list $x0 [expr {$bottom - $halo - 2}] $x1 [expr {$bottom + 4}]] -soft
+  }
 }
 set macros_by_x [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
-foreach west $macros_by_x east [lrange $macros_by_x 1 end] {
-  if {$east ne "" && [$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
+# A facing pair is an MY macro and the nearest R0 macro east of it at the same height.
+proc facing_partner {west macros} {
+  set partner ""
+  foreach east $macros {
+    if {[$east getOrient] ne "R0" || [[$east getBBox] yMin] != [[$west getBBox] yMin] ||
+        [[$east getBBox] xMin] <= [[$west getBBox] xMin]} continue
+    if {$partner eq "" || [[$east getBBox] xMin] < [[$partner getBBox] xMin]} {
+      set partner $east
+    }
+  }
+  return $partner
+}
+foreach west $macros_by_x {
+  if {[$west getOrient] ne "MY"} continue
+  set east [facing_partner $west $macros_by_x]
+  if {$east ne ""} {
     channel_mouth $west $east
   }
 }
@@ -161,10 +173,12 @@ foreach cell $file_cells {
   set file_area [expr {$file_area + [area_um2 $master]}]
 }
 set fence_area [expr {max(2790.0, $file_area / 0.58)}]
-set fence_width [snap [expr {sqrt($fence_area * 45.0 / 62.0)}] $site_width]
+lassign $plan(fence_shape) shape_width shape_height
+lassign $plan(fence_centre) centre_x centre_y
+set fence_width [snap [expr {sqrt($fence_area * $shape_width / $shape_height)}] $site_width]
 set fence_height [snap [expr {$fence_area / $fence_width}] $row_height]
-set fence_x [expr {$margin + [snap [expr {[plan_x 110.5] - $fence_width / 2}] $site_width]}]
-set fence_y [expr {$margin + [snap [expr {[plan_y 77] - $fence_height / 2}] $row_height]}]
+set fence_x [expr {$margin + [snap [expr {[plan_x $centre_x] - $fence_width / 2}] $site_width]}]
+set fence_y [expr {$margin + [snap [expr {[plan_y $centre_y] - $fence_height / 2}] $row_height]}]
 set region [odb::dbRegion_create $block accumulator_file]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value [list $fence_x $fence_y [expr {$fence_x + $fence_width}] [expr {$fence_y + $fence_height}]] {
@@ -208,13 +222,16 @@ proc place_side {side names from to} {
   }
 }
 
-place_side west [ports_matching s_axis_re_*] [plan_y 86] [plan_y 128]
-place_side east [ports_matching {m_axis_llr_* crc_*}] [plan_y 46] [plan_y 110]
-place_side north [ports_matching {clk rst_n}] [plan_x 90] [plan_x 96]
-place_side north [ports_matching status_*] [plan_x 100] [plan_x 130]
-place_side north [ports_matching {irq pclk presetn apb_*}] [plan_x 134] [plan_x 190]
-set scan_from [expr {[[[lindex $macros_by_x 1] getBBox] xMax] / double($dbu) - $margin + $halo + 1}]
-set scan_to [expr {[[[lindex $macros_by_x 2] getBBox] xMin] / double($dbu) - $margin - $halo - 1}]
+foreach {side patterns from to} $plan(pins) {
+  if {$side in {west east}} {
+    place_side $side [ports_matching $patterns] [plan_y $from] [plan_y $to]
+  } else {
+    place_side $side [ports_matching $patterns] [plan_x $from] [plan_x $to]
+  }
+}
+lassign $plan(scan_between) scan_west scan_east
+set scan_from [expr {[[[lindex $macros_by_x $scan_west] getBBox] xMax] / double($dbu) - $margin + $halo + 1}]
+set scan_to [expr {[[[lindex $macros_by_x $scan_east] getBBox] xMin] / double($dbu) - $margin - $halo - 1}]
 place_side south [ports_matching {scan_en scan_in* scan_out*}] $scan_from $scan_to
 
 # settings and constraints need rows and tracks

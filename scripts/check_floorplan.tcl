@@ -1,4 +1,7 @@
 read_db $::env(CHECK_DB)
+# targets of the configuration's plan
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] .. flow plans release.tcl]}]
+puts "floorplan plan $plan(name)"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -36,9 +39,17 @@ foreach inst [$block getInsts] {
 
 # utilization and outline
 set utilization [expr {100 * ($cell_area + $macro_area) / [area $core]}]
-check utilization [expr {abs($utilization - 52) <= 1.0}] [format "%.2f%% of the core, 52 +/- 1" $utilization]
+lassign $plan(utilization) target tolerance
+check utilization [expr {abs($utilization - $target) <= $tolerance}] [format "%.2f%% of the core, %s +/- %s" $utilization $target $tolerance]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check aspect [expr {abs($aspect - 1.5) <= 0.01}] [format "%.3f, 1.5 +/- 0.01" $aspect]
+lassign $plan(aspect) target tolerance
+check aspect [expr {abs($aspect - $target) <= $tolerance}] [format "%.3f, %s +/- %s" $aspect $target $tolerance]
+if {[llength $plan(die_max)]} {
+  set die [$block getDieArea]
+  lassign $plan(die_max) max_width max_height
+  check die [expr {[um [$die dx]] <= $max_width && [um [$die dy]] <= $max_height}] \
+    [format "%.3f x %.3f um, at most %s x %s" [um [$die dx]] [um [$die dy]] $max_width $max_height]
+}
 
 # macros
 set rotated {}
@@ -52,27 +63,42 @@ foreach macro $macros {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     lappend outside [$macro getName]
   }
-  if {[$box yMin] != [$core yMin]} {
+  set flush 0
+  foreach edge $plan(macro_edges) {
+    switch $edge {
+      south { set flush [expr {$flush || [$box yMin] == [$core yMin]}] }
+      north { set flush [expr {$flush || [$box yMax] == [$core yMax]}] }
+    }
+  }
+  if {!$flush} {
     lappend loose [$macro getName]
   }
 }
 check macro_count [expr {[llength $macros] == 6}] "[llength $macros] macros"
 check macro_orientation [expr {![llength $rotated]}] [expr {[llength $rotated] ? $rotated : "all R0 or MY"}]
 check macro_inside_core [expr {![llength $outside]}] [expr {[llength $outside] ? $outside : "all inside"}]
-check macro_flush [expr {![llength $loose]}] [expr {[llength $loose] ? "off the south edge: $loose" : "all on the south core edge"}]
+check macro_flush [expr {![llength $loose]}] [expr {[llength $loose] ? "off the $plan(macro_edges) edges: $loose" : "all on the $plan(macro_edges) core edges"}]
 set by_x [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
 check macro_west_east [expr {[[[lindex $by_x 0] getBBox] xMin] == [$core xMin] && [[[lindex $by_x end] getBBox] xMax] == [$core xMax]}] \
   "outer macros on the west and east core edges"
 
 # facing pairs
-# Each MY macro has an R0 macro as its east neighbour, so their pins face one channel.
+# Each MY macro has an R0 macro as its nearest east neighbour at the same height, so
+# their pins face one channel.
 set pairs 0
 set unpaired {}
-for {set index 0} {$index < [llength $by_x]} {incr index} {
-  set macro [lindex $by_x $index]
+set channels {}
+foreach macro $by_x {
   if {[$macro getOrient] ne "MY"} continue
-  set east [lindex $by_x [expr {$index + 1}]]
-  if {$east ne "" && [$east getOrient] eq "R0"} {
+  set east ""
+  foreach other $by_x {
+    if {[$other getOrient] ne "R0" || [[$other getBBox] yMin] != [[$macro getBBox] yMin] ||
+        [[$other getBBox] xMin] <= [[$macro getBBox] xMin]} continue
+    if {$east eq "" || [[$other getBBox] xMin] < [[$east getBBox] xMin]} {
+      set east $other
+    }
+  }
+  if {$east ne ""} {
     incr pairs
     lappend channels [list $macro $east]
   } else {
@@ -111,14 +137,15 @@ foreach macro $macros {
 }
 check halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? "[llength $intruders] within 2 um, first [lindex $intruders 0]" : "2 um clear around every macro"}]
 set mouths 0
+# A pair on the south edge opens north, one on the north edge opens south.
 foreach pair $channels {
   lassign $pair west east
   set x0 [[$west getBBox] xMax]
   set x1 [[$east getBBox] xMin]
-  set top [[$west getBBox] yMax]
+  set mouth [expr {[[$west getBBox] yMin] == [$core yMin] ? [[$west getBBox] yMax] : [[$west getBBox] yMin]}]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] <= $top && [$box yMax] > $top} {
+    if {[$blockage isSoft] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $mouth && [$box yMax] > $mouth} {
       incr mouths
       break
     }

@@ -33,8 +33,9 @@ max = 21
 figure = "cells_removed"
 max = 0
 
-# 46 touched nets and the neighbours that the router moves out of their way; the
-# development build of the stage rerouted 52
+# 46 touched nets and the six untouched neighbours that the router moved out of their
+# way, the figure of the release 1.4 build; the six are a miss of the ECO's own target
+# that no untouched net is rerouted (signoff/pending, make eco-def-touched)
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 52

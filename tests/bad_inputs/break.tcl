@@ -57,6 +57,32 @@ switch $edit {
     set detail "[$macro getName] moved 5 um north of the south core edge"
   }
 
+  die_grown {
+    # the die 5 um wider to the east, as a slot the outline would not fit
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(5.0 * $dbu)}] [$die yMax]]
+    set detail [format "die widened from %.3f to %.3f um" [expr {[$die dx] / double($dbu)}] \
+      [expr {[[$block getDieArea] dx] / double($dbu)}]]
+  }
+
+  rows_cut {
+    # the top 20 rows taken out, so the core is 5.4 um lower
+    set top [$core yMax]
+    set cut 0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] >= $top - round(20 * 0.27 * $dbu)} {
+        odb::dbRow_destroy $row
+        incr cut
+      }
+    }
+    if {!$cut} {
+      error "no row taken out at the top of the core"
+    }
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {$top - round(20 * 0.27 * $dbu)}]]
+    set detail [format "%d rows taken out, core height %.2f to %.2f um" $cut [expr {[$core dy] / double($dbu)}] \
+      [expr {[[$block getCoreArea] dy] / double($dbu)}]]
+  }
+
   macro_rotated {
     set macro [lindex [macros_by_x] 0]
     set before [$macro getOrient]

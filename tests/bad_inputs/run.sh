@@ -126,6 +126,12 @@ item_case floorplan_scan_cut floorplan scan_chains scan_cut place
 item_case floorplan_macro_off_edge floorplan macro_flush macro_off_edge place
 item_case floorplan_macro_rotated floorplan macro_orientation macro_rotated place
 item_case floorplan_file_cell_outside floorplan fence_members fence_stray place
+item_case floorplan_core_lower floorplan utilization rows_cut place
+item_case floorplan_core_shape floorplan aspect rows_cut place
+# the slot of the compact derivative
+if [ "$(basename "${FLOW_PLAN:-release.tcl}" .tcl)" = compact ]; then
+  item_case floorplan_die_over_slot floorplan die die_grown place
+fi
 item_case targets_file_cell_outside targets file_fence fence_stray detail
 item_case targets_slvt_share targets slvt_share slvt_swap detail
 
