@@ -17,17 +17,21 @@ RUN ?= $(BUILD)/$(DESIGN)_compact
 DESIGN_JSON := $(BUILD)/eco/design.json
 SIGNOFF_NAME := $(DESIGN)_compact
 SYNTH_SETTINGS := SYNTH_OPT_HIER=1
+SKEW_EXCLUDED := *_reset_sync/*
 else ifeq ($(CONFIG),release)
 RUN ?= $(BUILD)/$(DESIGN)
 DESIGN_JSON := design.json
 SIGNOFF_NAME := $(DESIGN)
 SYNTH_SETTINGS :=
+SKEW_EXCLUDED :=
 else
 $(error CONFIG is release or compact, not $(CONFIG))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 export FLOW_PLAN := $(abspath flow/plans/$(CONFIG).tcl)
+# registers that the clock report allows at neither end of the clk arrivals
+export SKEW_EXCLUDED
 
 export DESIGN_NAME := $(DESIGN)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

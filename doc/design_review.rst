@@ -238,3 +238,115 @@ the reason below. The reason holds at the built setting of 2 segments only.
        fails when a gate pulses while the block is idle. It looks inside
        the design, so it runs beside the sign-off benches, and the mutant
        stays a survivor in the sign-off figures.
+
+Compact derivative plan
+-----------------------
+
+The plan for the derivative in a square slot of at most 160 x 160 µm was
+reviewed against the requirements, the release 1.4 records and the flow
+before work on it began. Its outline arithmetic holds: the snapped core of
+about 155.6 x 155.5 µm gives about 61% utilization at the floorplan and 63%
+routed against the release netlist's area, and static IR rises by about the
+density ratio. Rows CD1 to CD5 are its findings, and the rows after them the
+derivative's other risks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CD1
+     - The release targets of 52% utilization at the start and about 1.5:1
+       cannot hold in the slot, and the floorplan check, run with the
+       release values, fails on the derivative's utilization, shape and
+       macro arrangement.
+     - high
+     - The slot replaces those two targets for the derivative. The floorplan
+       check takes its targets from the configuration's plan file, and the
+       release keeps its values.
+     - ``make check-floorplan`` on both outlines (``make compact-early`` in
+       CI), and the bad-input cases ``floorplan_core_lower``,
+       ``floorplan_core_shape`` and ``floorplan_die_over_slot``
+   * - CD2
+     - The release flow and ECO took 2 h 29 min at 8 threads. A second flow
+       beside them, with the views and the recovery report fanning out to
+       several OpenROAD processes each, asks for about twice the cores, and
+       a development run followed by a clean build with its release runs no
+       longer fits in six hours.
+     - medium
+     - The derivative is signed off on a development build first, and the
+       clean release build runs on its own afterwards, with a thread plan
+       that keeps the threads in use within ``nproc``.
+     - The thread plan in the README and the part times of the release
+       record
+   * - CD3
+     - The ECO's DEF comparison passes against the rerouted list, which
+       holds the six nets that the router moved. Against the ECO's touched
+       nets it fails, and the recipe that runs it stops before the ECO's
+       GDS, views and sign-off.
+     - medium
+     - The comparison against the 46 touched nets runs as a check of its
+       own after the stage (``make eco-def-touched``), counted with the
+       ECO's checks. It fails on the six nets, which stay on the pending
+       list as release 1.4's miss.
+     - ``make eco-def-touched`` in the release build
+   * - CD4
+     - The leakage goal of 0.817 mW leaves 1.3 µW over release 1.3's
+       0.8157 mW, of which 0.773 mW is SRAM, so about 100 more SLVT cells
+       or a slightly larger clock tree in a new layout would fail it.
+     - medium
+     - The derivative's goal is set at its own figure after recovery, with
+       release 1.3's beside it and the cause of any rise by part.
+     - The leakage table of the release record
+   * - CD5
+     - Most of the tie-held cells lie behind the accumulator file's ports,
+       so removing them needs constant propagation across its boundary, and
+       flattening the file loses the group that the fence, the floorplan
+       check and the target report find by hierarchy.
+     - medium
+     - Constants and unused ports are propagated across the kept
+       boundaries (``SYNTH_OPT_HIER``), so no module is flattened. Every
+       name in the shared constraints, crossings and allows still matches.
+     - The ``sdc`` and ``crossings`` checks of the sign-off run, and the
+       file's fence and area in ``make targets``, on the derivative
+   * - CD6
+     - Congestion: 14.5% less area with the same netlist raises the routing
+       demand. The accumulator file's fence, with four read ports and two
+       write ports, and the channels between facing macros are where it
+       shows first.
+     - medium
+     - The floorplan is judged at global placement and global route before
+       any detailed route: the worst paths at SS, the congestion map and
+       the layout picture.
+     - ``scripts/global_route_probe.tcl`` and ``scripts/congestion_map.py``
+       on the derivative's clock tree database, and the router's overflow
+       and violations in the route stage
+   * - CD7
+     - IR: the same grid feeds 14.5% more power per area.
+     - medium
+     - The release grid is kept, with its M8 and M9 pitch of 27 µm. Its
+       drop scales with the power density, about 2.8% against the 3% limit.
+     - The ``ir`` check of the derivative's sign-off run
+   * - CD8
+     - Scan pins: the south edge between the RE buffer and the south-east
+       LLR pair is 57 µm long, against the release's 44 µm between the RE
+       buffer and the first bank.
+     - low
+     - The 25 scan pins take that span on M5, each chain's ends near its
+       strip of the core.
+     - The floorplan check's pin items and the scan shift simulation of the
+       derivative's netlist
+   * - CD9
+     - Port registers: in the square the decoder pins lie between the two
+       LLR pairs and the APB pins west of the north-east pair, so some port
+       registers sit farther from the tree's mean than in the release.
+     - medium
+     - The tree builder's branch balancing and the port-register report of
+       ``make clocks`` hold each port register within the specification's
+       bound of the mean ``clk`` arrival.
+     - ``make clocks`` on the derivative and the ``clocks`` and ``slack``
+       checks of its sign-off run

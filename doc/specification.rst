@@ -935,6 +935,240 @@ net is released, and the route runs again with it, for at most four rounds.
 ``scripts/def_nets.py compare`` lists every net whose wiring differs from
 release 1.3 and fails on a net that the stage did not route.
 
+Compact derivative
+------------------
+
+Release 1.5 adds a derivative for a second chip, whose slot for the block is
+a square of at most 160.0 x 160.0 µm, 14.5% less area than the 210.87 x
+142.02 µm of the release outline. It has the function of release 1.4, with
+IRQ_STATUS and IRQ_ENABLE bit 4, and is a new layout, synthesized from the
+patched RTL of ``build/eco`` and taken through every stage of the flow. The
+clocks, modes, corners, uncertainties, derates, port budgets, threshold
+voltage rules, IR limit, routing layers, scan chains and bench figures are
+those of the release. The slot takes the place of the release outline's two
+targets, 52% utilization at the start and 1.5:1, so the derivative's outline
+is square and its utilization is what the slot gives.
+
+``make CONFIG=compact`` runs the release's stage scripts in
+``build/ssbs_compact``. The plan file ``flow/plans/compact.tcl`` holds what
+differs: the outline, the macro places, the fence, the pin places, the
+floorplan check's targets and one setting of the clock tree. The release's
+plan, ``flow/plans/release.tcl``, holds the values of releases 1.0 to 1.4,
+and its floorplan is the same database as before. The derivative is signed
+off by ``signoff/ssbs_compact.toml``, whose limits are the release's with the
+die width and height at most 160.0 µm in place of the die area.
+
+Synthesis
+~~~~~~~~~
+
+The release synthesis keeps every module as a boundary (``SYNTH_HIERARCHICAL``
+with no minimum size), so that the accumulator file can be fenced and
+reported by name. Yosys then does not carry a constant on a module's input
+into the module, nor remove logic behind an output that no parent reads. In
+the release netlist such logic is held by tie cells, for example the unused
+segment selects of the accumulator file's read multiplexers, or drives
+nothing. The derivative is synthesized with ``SYNTH_OPT_HIER``, which passes
+``-hieropt`` to the synthesis script, so constants and unused ports are
+propagated across the kept boundaries while every module and instance keeps
+its name. The derivative's synthesized netlist has 67,319 cells and
+8,261.4 µm² of standard cells against 68,226 cells and 8,375.0 µm² with the
+release settings.
+
+Outline
+~~~~~~~
+
+Less the pin margin of 2.16 µm (eight rows) on every side, the core may be
+155.68 µm on a side. Snapped down to the site grid of 0.054 x 0.270 µm it is
+2,882 sites by 576 rows, 155.628 x 155.520 µm (24,203 µm²), and the die is
+159.948 x 159.840 µm (25,566 µm²). The derivative's netlist covers 8,938 µm²
+of cells once every flop is a scan flop, the taps 103 µm² and the six macros
+5,618 µm², 14,659 µm² in all, so the floorplan starts at 60.6%. The release
+netlist's 9,052 µm² of scan cells would start at 61.1%.
+
+The release floorplan does not fit the square. Along the south edge the RE
+buffer with its channel takes 47.4 µm and the four LLR banks in two facing
+pairs about 91 µm, 138 of the core's 155.6 µm, which would leave about 13 µm
+for the scan pins and the equalizer's path between them. The derivative
+keeps the RE buffer in the south-west corner and stands the two LLR pairs at
+the east edge, one in the south-east and one in the north-east corner, with
+the decoder pins between them. Data still enter in the west and leave in the
+east. The equalizer lies along the south edge between the RE buffer and the
+south-east pair, the correlator in the middle band from the lanes through
+the file to the metric, the LLR output between the two pairs at the decoder
+pins, and the DMRS generator, search control and APB registers along the
+north edge west of the north-east pair.
+
+Regions
+~~~~~~~
+
+Only the accumulator file is fenced. The other units are placed freely, and
+the table gives where global placement put 80% of each unit's cells (10th to
+90th percentile) in the development build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - x (µm)
+     - y (µm)
+     - Lies
+   * - RE buffer
+     - 0 to 47
+     - 0 to 84
+     - both halves, registers in their channel
+   * - Ingest
+     - 2 to 24
+     - 49 to 126
+     - beside the RE input pins, above the RE buffer
+   * - Equalizer
+     - 28 to 103
+     - 4 to 36
+     - along the south edge, into the RE buffer's channel
+   * - Lanes
+     - 17 to 71
+     - 38 to 126
+     - west of the file
+   * - Accumulator file
+     - 75.5 to 120.5
+     - 47 to 109
+     - inclusive fence
+   * - Metric
+     - 72 to 135
+     - 62 to 128
+     - north and east of the file
+   * - DMRS generator
+     - 7 to 134
+     - 103 to 152
+     - along the north edge, most of it in the north-west
+   * - Search control
+     - 77 to 106
+     - 128 to 152
+     - beside the status pins
+   * - APB registers
+     - 42 to 92
+     - 138 to 153
+     - under the APB pins
+   * - Combiner
+     - 125 to 140
+     - 20 to 107
+     - in the channels of both LLR pairs and between them
+   * - LLR output
+     - 130 to 154
+     - 50 to 109
+     - port flops at the east pins
+
+Coordinates are in the core. The fence has the release's size and shape,
+2,793 µm² (44.98 x 62.10 µm), and is centred at (98, 78) µm, between the
+lanes to its west and the metric and LLR output to its east and clear of the
+halos of both LLR pairs. The file's cells fill 35.3% of it at the start.
+
+Macros
+~~~~~~
+
+The macros keep the release's rules: placed by instance query, flush with the
+core edge, on the manufacturing grid, with a halo of 2 µm, never rotated, and
+facing pairs whose pins share one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (µm)
+     - y (µm)
+   * - ``u_re_buffer/u_half0/u_ram``
+     - MY
+     - 0 to 16.72
+     - 0 to 84
+   * - ``u_re_buffer/u_half1/u_ram``
+     - R0
+     - 30.72 to 47.44
+     - 0 to 84
+   * - ``u_combiner/u_bank0/u_ram``
+     - MY
+     - 110.188 to 126.908
+     - 0 to 42
+   * - ``u_combiner/u_bank1/u_ram``
+     - R0
+     - 138.908 to 155.628
+     - 0 to 42
+   * - ``u_combiner/u_bank2/u_ram``
+     - MY
+     - 110.188 to 126.908
+     - 113.52 to 155.52
+   * - ``u_combiner/u_bank3/u_ram``
+     - R0
+     - 138.908 to 155.628
+     - 113.52 to 155.52
+
+The RE buffer's channel is 14 µm and each LLR pair's 12 µm, as in the
+release. The south pairs' channels open north and the north-east pair's
+opens south, each mouth under a soft blockage. The north-east pair's origin
+lies on the M4 track grid like the others, so the SRAM pins are on track.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Place (µm, core)
+     - Layer
+   * - RE input (``s_axis_re_*``)
+     - 57
+     - west
+     - y 88 to 152
+     - M4
+   * - Decoder (``m_axis_llr_*``, ``crc_*``)
+     - 93
+     - east
+     - y 46 to 110, between the LLR pairs
+     - M4
+   * - Clocks and resets ``clk``, ``rst_n``
+     - 2
+     - north
+     - x 44 to 48
+     - M5
+   * - Status (``status_*``)
+     - 6
+     - north
+     - x 50 to 56
+     - M5
+   * - APB (``apb_*``), ``irq``, ``pclk``, ``presetn``
+     - 92
+     - north
+     - x 60 to 106, west of the north-east LLR pair
+     - M5
+   * - Scan (``scan_*``)
+     - 25
+     - south
+     - x 50.4 to 107.2, between the RE buffer and the south-east pair
+     - M5
+
+Power grid
+~~~~~~~~~~
+
+The grid has the release's layers, widths and pitches, so the M8 and M9
+supply pins lie on the same 27 µm pitch and the straps cross the square in
+the same way. Static IR drop rises about with the power density, which is
+14.5% higher, and stays within 3% per rail (see the release 1.5 record).
+
+Clock tree
+~~~~~~~~~~
+
+In the release tree the first stage of the core reset synchronizer hangs on
+an upper branch of the register tree, a net that also drives tree buffers,
+83 ps ahead of the mean, and sets the sign-off skew of 106.1 ps. The tree
+stage gives delay only to leaf buffers, whose nets drive registers alone,
+so such a register keeps its early arrival. In the derivative's tree the
+registers of an upper branch that come more than half a step (12.5 ps)
+ahead of the register mean move to a leaf buffer of their own on that net,
+with delay buffers ahead of it for the rest of the difference. The release
+tree keeps its build, so release 1.3's figures stay as they are.
+
 Sizing
 ------
 

@@ -75,6 +75,11 @@ puts $out "stage $stage, mode $mode, $parasitics, ps"
 puts $out [format "%-6s %-5s %9s %9s %9s %7s %11s %11s %7s" clock corner registers insertion minimum maximum port_regs worst_port limit]
 set worst_lines {}
 set class_lines {}
+set setter_lines {}
+
+# In the compact derivative the skew of clk must be set by functional registers, so
+# SKEW_EXCLUDED names the synchronizers that may not be its earliest or latest.
+set excluded [expr {[info exists ::env(SKEW_EXCLUDED)] ? $::env(SKEW_EXCLUDED) : {}}]
 foreach clock {clk pclk} {
   if {![dict exists $latencies $clock]} continue
   set period [get_property [get_clocks $clock] period]
@@ -119,6 +124,20 @@ foreach clock {clk pclk} {
     if {!$count || abs($worst) > $limit} {
       set failed 1
     }
+
+    # registers that set the skew
+    set ordered [lsort -real -index 1 [lmap {name corners} $by_name {list $name [dict get $corners $corner]}]]
+    foreach end {earliest latest} entry [list [lindex $ordered 0] [lindex $ordered end]] {
+      lassign $entry name seconds
+      set note ""
+      foreach pattern $excluded {
+        if {$clock eq "clk" && [string match $pattern $name]} {
+          set note ", not a functional register"
+          set failed 1
+        }
+      }
+      lappend setter_lines [format "%s %s %s register %s %.1f%s" $clock $corner $end $name [expr {$seconds * 1e12}] $note]
+    }
     puts $out [format "%-6s %-5s %9d %9.1f %9.1f %7.1f %11d %11.1f %7.1f" $clock $corner [llength $times] $mean \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $count $worst $limit]
     lappend worst_lines "$clock $corner worst port register $worst_pin"
@@ -133,6 +152,8 @@ foreach clock {clk pclk} {
 }
 puts $out ""
 puts $out [join $worst_lines \n]
+puts $out ""
+puts $out [join $setter_lines \n]
 puts $out ""
 puts $out "insertion delay by branch class, ps"
 puts $out [format "%-6s %-5s %-12s %6s %9s %9s %9s %9s" clock corner class sinks mean minimum maximum spread]

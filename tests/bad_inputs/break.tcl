@@ -196,6 +196,28 @@ switch $edit {
     set detail "CLK of [$register getName] moved from $before to the clk port net [$root getName]"
   }
 
+  sync_upper {
+    # the core reset synchronizer's first stage on the net of the first tree buffer
+    set register [$block findInst {u_core_reset_sync/first_stage$_DFF_P_}]
+    if {$register eq "NULL"} {
+      error "no register u_core_reset_sync/first_stage\$_DFF_P_"
+    }
+    set upper ""
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set upper [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$upper eq ""} {
+      error "the clk port drives no tree buffer"
+    }
+    set clock_pin [$register findITerm CLK]
+    set before [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    set detail "CLK of [$register getName] moved from $before to the first tree net [$upper getName]"
+  }
+
   default {
     error "unknown edit $edit"
   }

@@ -176,6 +176,26 @@ if prepare clocks_port_register_off_tree port_off_tree cts; then
 fi
 end_case clocks_port_register_off_tree
 
+# registers that may not set the skew, in the configurations that name them
+if [ -n "${SKEW_EXCLUDED:-}" ]; then
+  start_case clocks_skew_set_by_synchronizer
+  if prepare clocks_skew_set_by_synchronizer sync_upper cts; then
+    status=0
+    run_clocks cts || status=$?
+    line=$(grep -m1 'not a functional register$' "$folder/check.log")
+    if [ -e "$build/reference_clocks/broken" ]; then
+      miss clocks_skew_set_by_synchronizer "the clock report did not finish on the unedited input"
+    elif grep -q 'not a functional register$' "$build/reference_clocks/check.log"; then
+      miss clocks_skew_set_by_synchronizer "a synchronizer sets the skew on the unedited input too"
+    elif [ -z "$line" ] || [ $status -eq 0 ]; then
+      miss clocks_skew_set_by_synchronizer "the report ends in $(grep -E '^(pass|FAIL)$' "$folder/check.log" | tail -1), exit $status"
+    else
+      catch clocks_skew_set_by_synchronizer "$line"
+    fi
+  fi
+  end_case clocks_skew_set_by_synchronizer
+fi
+
 # four-state check on a source copy, with one register's reset removed
 # status_detected keeps its value while no decision is accepted, so without its reset
 # it stays unknown through the whole observed window. irq reloads in the first cycle
