@@ -16,12 +16,14 @@ ifeq ($(CONFIG),compact)
 RUN ?= $(BUILD)/$(DESIGN)_compact
 DESIGN_JSON := $(BUILD)/eco/design.json
 SIGNOFF_NAME := $(DESIGN)_compact
-SYNTH_SETTINGS := SYNTH_OPT_HIER=1
+SYNTH_SCRIPT_FILE := flow/synth_hier.tcl
+SYNTH_SETTINGS := SYNTH_OPT_HIER=1 SYNTH_SCRIPT=$(abspath $(SYNTH_SCRIPT_FILE))
 SKEW_EXCLUDED := *_reset_sync/*
 else ifeq ($(CONFIG),release)
 RUN ?= $(BUILD)/$(DESIGN)
 DESIGN_JSON := design.json
 SIGNOFF_NAME := $(DESIGN)
+SYNTH_SCRIPT_FILE :=
 SYNTH_SETTINGS :=
 SKEW_EXCLUDED :=
 else
@@ -54,10 +56,10 @@ detail: $(RUN)/detail.odb
 HASH := $(RUN)/hash
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SDC_FILES := $(filter-out %_func.sdc %_shift.sdc,$(SDC_FILES))
-inputs_synth := $(DESIGN_JSON) flow/config.mk $(RTL_FILES)
+inputs_synth := $(DESIGN_JSON) flow/config.mk $(RTL_FILES) $(SYNTH_SCRIPT_FILE)
 inputs_floorplan := flow/common.tcl flow/floorplan.tcl $(FLOW_PLAN) $(FLOW_SDC_FILES) $(HASH)/synth
 # settings that are no file's content: the synthesis settings of the configuration
-hash_extra_synth := $(SYNTH_SETTINGS)
+hash_extra_synth := $(subst $(CURDIR)/,,$(SYNTH_SETTINGS))
 inputs_grid := flow/common.tcl flow/power_grid.tcl $(HASH)/floorplan
 inputs_scan := flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES) $(HASH)/grid
 inputs_place := flow/common.tcl flow/place.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/scan

@@ -3,6 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 read_verilog $run/synth.v
 link_design $::env(DESIGN_NAME)
 
+# outline, macro places, fence and pins of the configuration's plan
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
+puts "floorplan plan $plan(name)"
+
+# Synthesis keeps every module's ports, so an output that no parent reads is still
+# driven, often by a tie cell through a port buffer. Those cells go here.
+if {$plan(dead_logic)} {
+  eliminate_dead_logic
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
@@ -41,9 +51,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# outline, macro places, fence and pins of the configuration's plan
-source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
-puts "floorplan plan $plan(name)"
 set core_width $plan(core_width)
 set core_height $plan(core_height)
 

@@ -22,7 +22,7 @@ proc logic_levels {path start} {
       incr levels
     }
   }
-  expr {max(0, $levels - 1)}
+  return $levels
 }
 
 set out [open $reports/${stage}_$mode.rpt w]

@@ -62,10 +62,13 @@ set plan(scan_between) {1 2}
 
 # floorplan check: the square slot, utilization at the start, width to height, and the
 # edges that every macro lies flush with
-set plan(utilization) {61 1.0}
+set plan(utilization) {59.4 1.0}
 set plan(aspect) {1.0 0.01}
 set plan(die_max) {160.0 160.0}
 set plan(macro_edges) {south north}
+
+# netlist: cells that drive nothing are removed ahead of the floorplan
+set plan(dead_logic) 1
 
 # clock tree: registers that the builder hangs on an upper branch of the register tree,
 # well ahead of the mean, move to a leaf of their own with delay ahead of it

@@ -58,5 +58,8 @@ set plan(aspect) {1.5 0.01}
 set plan(die_max) {}
 set plan(macro_edges) {south}
 
+# netlist: cells that drive nothing stay, as in releases 1.0 to 1.4
+set plan(dead_logic) 0
+
 # clock tree: registers that the builder hangs on upper branches keep their place
 set plan(upper_registers) 0

@@ -443,6 +443,29 @@ else
 fi
 end_case recover_guard_breach
 
+# report scripts on cut inputs
+report_case() {
+  name=$1
+  shift
+  start_case "$name"
+  status=0
+  "$@" > "$folder/check.log" 2>&1 || status=$?
+  input=$(echo "$@" | tr ' ' '\n' | grep tests/cases | head -1)
+  if [ $status -eq 0 ]; then
+    miss "$name" "the script exited 0 on $input"
+  elif ! grep -qF "$(basename "$input")" "$folder/check.log"; then
+    miss "$name" "exit $status without naming $input"
+  else
+    catch "$name" "$(grep -m1 -F "$(basename "$input")" "$folder/check.log")"
+  fi
+  end_case "$name"
+}
+libraries=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib* \
+  "$PLATFORM_DIR"/lib/NLDM/fakeram_256x*.lib)
+report_case module_area_truncated python3 "$root/scripts/module_area.py" "$root/tests/cases/module_area_truncated.v" $libraries
+report_case congestion_map_cut python3 "$root/scripts/congestion_map.py" "$root/tests/cases/congestion_gcells_cut.txt" \
+  "$build/congestion_map_cut/map.png"
+
 printf '\n%-30s %5s%s\n' case seconds "$times"
 if [ $missed -ne 0 ]; then
   echo "$missed cases did not fail"
