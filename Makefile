@@ -172,7 +172,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 inputs_cts := flow/common.tcl flow/cts.tcl $(FLOW_PLAN) $(SDC_FILES) $(HASH)/detail
 inputs_route := flow/common.tcl flow/route.tcl $(SDC_FILES) $(HASH)/cts
-inputs_eco := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(HASH)/route
+inputs_eco := flow/common.tcl flow/eco.tcl flow/eco_apply.tcl $(FLOW_PLAN) $(SDC_FILES) $(HASH)/route
 inputs_recover := flow/common.tcl flow/rvt.tcl flow/recover.tcl flow/recover_apply.tcl flow/recover_check.tcl \
   scripts/def_master_diff.py $(SDC_FILES) $(HASH)/eco
 inputs_final := scripts/layout_picture.py $(HASH)/recover

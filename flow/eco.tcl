@@ -4,12 +4,25 @@ read_db $run/route.odb
 flow_settings
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
 
 # parasitics of the routed design, as the route stage extracted them
-read_spef -corner slow $run/route.spef
-read_spef -corner fast $run/route.spef
+# The interface budgets refer to the register nearest the mean clock arrival when the
+# SDC is read. Read ahead of the SPEF, that register is chosen on ideal wires, and in
+# the compact build it lay 11.7 ps ahead of the extracted mean, which hid a 2 ps setup
+# miss at m_axis_llr_tready from the repair. The compact plan reads the SPEF first, as
+# sign-off does; release 1.3 keeps its order.
+if {$plan(spef_before_sdc)} {
+  read_spef -corner slow $run/route.spef
+  read_spef -corner fast $run/route.spef
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $run/route.spef
+  read_spef -corner fast $run/route.spef
+}
 report_stage eco_before
 
 # Repairs here only swap a cell for its twin of the other threshold voltage. The

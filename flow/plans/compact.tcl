@@ -70,6 +70,9 @@ set plan(macro_edges) {south north}
 # netlist: cells that drive nothing are removed ahead of the floorplan
 set plan(dead_logic) 1
 
+# timing ECO: the timing ECO reads the extracted parasitics ahead of the SDC
+set plan(spef_before_sdc) 1
+
 # clock tree: registers that the builder hangs on an upper branch of the register tree,
 # well ahead of the mean, move to a leaf of their own with delay ahead of it
 set plan(upper_registers) 1

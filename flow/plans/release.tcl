@@ -61,5 +61,8 @@ set plan(macro_edges) {south}
 # netlist: cells that drive nothing stay, as in releases 1.0 to 1.4
 set plan(dead_logic) 0
 
+# timing ECO: the timing ECO reads the SDC ahead of the extracted parasitics, as in releases 1.0 to 1.4
+set plan(spef_before_sdc) 0
+
 # clock tree: registers that the builder hangs on upper branches keep their place
 set plan(upper_registers) 0
