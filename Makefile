@@ -19,6 +19,7 @@ SIGNOFF_NAME := $(DESIGN)_compact
 SYNTH_SCRIPT_FILE := flow/synth_hier.tcl
 SYNTH_SETTINGS := SYNTH_OPT_HIER=1 SYNTH_SCRIPT=$(abspath $(SYNTH_SCRIPT_FILE))
 SKEW_EXCLUDED := *_reset_sync/*
+MODEL_MIDPOINTS := 1
 else ifeq ($(CONFIG),release)
 RUN ?= $(BUILD)/$(DESIGN)
 DESIGN_JSON := design.json
@@ -26,6 +27,7 @@ SIGNOFF_NAME := $(DESIGN)
 SYNTH_SCRIPT_FILE :=
 SYNTH_SETTINGS :=
 SKEW_EXCLUDED :=
+MODEL_MIDPOINTS := 0
 else
 $(error CONFIG is release or compact, not $(CONFIG))
 endif
@@ -34,6 +36,8 @@ RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
 export FLOW_PLAN := $(abspath flow/plans/$(CONFIG).tcl)
 # registers that the clock report allows at neither end of the clk arrivals
 export SKEW_EXCLUDED
+# clock-to-output tables of the timing models with a point between each two of the tool's
+export MODEL_MIDPOINTS
 
 export DESIGN_NAME := $(DESIGN)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

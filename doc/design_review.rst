@@ -243,8 +243,8 @@ Compact derivative plan
 -----------------------
 
 The plan for the derivative in a square slot of at most 160 x 160 µm was
-reviewed against the requirements, the release 1.4 records and the flow
-before work on it began. Its outline arithmetic holds: the snapped core of
+read against the requirements, the release 1.4 records and the flow before
+work on it began. Its outline arithmetic holds: the snapped core of
 about 155.6 x 155.5 µm gives about 61% utilization at the floorplan and 63%
 routed against the release netlist's area, and static IR rises by about the
 density ratio. Rows CD1 to CD5 are its findings, and the rows after them the
@@ -308,11 +308,15 @@ derivative's other risks.
        flattening the file loses the group that the fence, the floorplan
        check and the target report find by hierarchy.
      - medium
-     - Constants and unused ports are propagated across the kept
-       boundaries (``SYNTH_OPT_HIER``), so no module is flattened. Every
-       name in the shared constraints, crossings and allows still matches.
-     - The ``sdc`` and ``crossings`` checks of the sign-off run, and the
-       file's fence and area in ``make targets``, on the derivative
+     - No module is flattened. Constants are carried across the kept
+       boundaries in the coarse pass (``SYNTH_OPT_HIER``) and again after
+       the fine pass (``flow/synth_hier.tcl``), and the floorplan removes
+       the port buffers left on outputs that no parent reads. The last
+       rounds keep internal wire names, because a purge renamed the merged
+       start register after its port and the crossings lost its name.
+     - ``scripts/module_area.py`` on the three netlists (release record,
+       "Area"), the ``sdc`` and ``crossings`` checks of the sign-off run,
+       and the file's fence and area in ``make targets``, on the derivative
    * - CD6
      - Congestion: 14.5% less area with the same netlist raises the routing
        demand. The accumulator file's fence, with four read ports and two
@@ -350,3 +354,24 @@ derivative's other risks.
        bound of the mean ``clk`` arrival.
      - ``make clocks`` on the derivative and the ``clocks`` and ``slack``
        checks of its sign-off run
+   * - CD10
+     - The timing ECO reads the SDC ahead of the extracted parasitics. The
+       interface budgets then refer to the register nearest the mean clock
+       arrival on ideal wires, which in the first compact build lay 11.7 ps
+       ahead of the extracted mean, so the ECO saw +9.6 ps where sign-off
+       found -2.4 ps at ``m_axis_llr_tready``.
+     - high
+     - The compact plan reads the SPEF first (``plan(spef_before_sdc)``).
+       Release 1.3 keeps its order and its figures; its sign-off met the
+       budgets.
+     - The ``slack`` check of the derivative's sign-off run
+   * - CD11
+     - The timing models' clock-to-output tables double their load from
+       point to point. In the first compact build the minimum delay of
+       ``apb_prdata[29]`` at FF, interpolated at 69 fF, was 3 ps longer
+       than the block's, beyond the comparison's 1%.
+     - medium
+     - The derivative's models get a point between each two of the tool's
+       (``MODEL_MIDPOINTS``), timed like the others. The release's models
+       keep their points.
+     - The model comparison of ``make views`` on the derivative

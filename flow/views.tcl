@@ -310,6 +310,21 @@ switch $step {
         set arc ""
       }
     }
+    # Where MODEL_MIDPOINTS is 1, each clock-to-output table also gets the midpoint of
+    # every interval of its loads. The tool's tables double from one point to the next,
+    # and the compact build's apb_prdata outputs bend enough between 46 and 92 fF that
+    # the interpolated minimum delay at 69 fF was 3 ps long at FF.
+    set midpoints [expr {[info exists ::env(MODEL_MIDPOINTS)] && $::env(MODEL_MIDPOINTS)}]
+    if {$midpoints} {
+      dict for {pin index} $tables {
+        set points {}
+        foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
+          lappend points [format %.5f $low] [format %.5f [expr {($low + $high) / 2.0}]]
+        }
+        lappend points [format %.5f [lindex $index end]]
+        dict set tables $pin $points
+      }
+    }
     set loads {}
     dict for {pin index} $tables {
       lappend loads {*}$index
@@ -416,6 +431,8 @@ switch $step {
           set arc rising_edge
         } elseif {$arc ne "" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
           set arc $table
+        } elseif {$midpoints && $arc ni {"" rising_edge} && [regexp {^(\s*)index_1\(} $line -> indent]} {
+          set line "${indent}index_1(\"[join [dict get $tables $pin] {, }]\");"
         } elseif {$arc ni {"" rising_edge} && [regexp {^(\s*)values\(} $line -> indent]} {
           set row {}
           foreach value [dict get $measured $delay,$pin,$arc] load $loads {
