@@ -20,6 +20,7 @@ SYNTH_SCRIPT_FILE := flow/synth_hier.tcl
 SYNTH_SETTINGS := SYNTH_OPT_HIER=1 SYNTH_SCRIPT=$(abspath $(SYNTH_SCRIPT_FILE))
 SKEW_EXCLUDED := *_reset_sync/*
 MODEL_MIDPOINTS := 1
+ECO_VT_SWAPS_ONLY := 1
 else ifeq ($(CONFIG),release)
 RUN ?= $(BUILD)/$(DESIGN)
 DESIGN_JSON := design.json
@@ -28,6 +29,7 @@ SYNTH_SCRIPT_FILE :=
 SYNTH_SETTINGS :=
 SKEW_EXCLUDED :=
 MODEL_MIDPOINTS := 0
+ECO_VT_SWAPS_ONLY := 0
 else
 $(error CONFIG is release or compact, not $(CONFIG))
 endif
@@ -38,6 +40,8 @@ export FLOW_PLAN := $(abspath flow/plans/$(CONFIG).tcl)
 export SKEW_EXCLUDED
 # clock-to-output tables of the timing models with a point between each two of the tool's
 export MODEL_MIDPOINTS
+# timing ECO by threshold-voltage swaps alone, the only moves that its apply step keeps
+export ECO_VT_SWAPS_ONLY
 
 export DESIGN_NAME := $(DESIGN)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -64,6 +68,7 @@ inputs_synth := $(DESIGN_JSON) flow/config.mk $(RTL_FILES) $(SYNTH_SCRIPT_FILE)
 inputs_floorplan := flow/common.tcl flow/floorplan.tcl $(FLOW_PLAN) $(FLOW_SDC_FILES) $(HASH)/synth
 # settings that are no file's content: the synthesis settings of the configuration
 hash_extra_synth := $(subst $(CURDIR)/,,$(SYNTH_SETTINGS))
+hash_extra_eco := ECO_VT_SWAPS_ONLY=$(ECO_VT_SWAPS_ONLY)
 inputs_grid := flow/common.tcl flow/power_grid.tcl $(HASH)/floorplan
 inputs_scan := flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES) $(HASH)/grid
 inputs_place := flow/common.tcl flow/place.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/scan

@@ -963,16 +963,54 @@ Synthesis
 
 The release synthesis keeps every module as a boundary (``SYNTH_HIERARCHICAL``
 with no minimum size), so that the accumulator file can be fenced and
-reported by name. Yosys then does not carry a constant on a module's input
-into the module, nor remove logic behind an output that no parent reads. In
-the release netlist such logic is held by tie cells, for example the unused
-segment selects of the accumulator file's read multiplexers, or drives
-nothing. The derivative is synthesized with ``SYNTH_OPT_HIER``, which passes
-``-hieropt`` to the synthesis script, so constants and unused ports are
-propagated across the kept boundaries while every module and instance keeps
-its name. The derivative's synthesized netlist has 67,319 cells and
-8,261.4 µm² of standard cells against 68,226 cells and 8,375.0 µm² with the
-release settings.
+reported by name. Yosys then neither carries a constant on a module's input
+into the module nor removes the logic behind an output that no parent reads.
+In the release netlist such logic is held by tie cells, for example the
+unused half of the accumulator file's third read multiplexer, or drives
+nothing. The derivative's synthesis removes it in three steps, and every
+module and instance keeps its name:
+
+* ``SYNTH_OPT_HIER`` makes the coarse pass of ``synth`` optimize across the
+  kept boundaries. Constants that are constants in the RTL reach the module
+  that reads them, for example the unused ``scramble_x1`` input of the
+  combiner and six lane inputs that the schedule holds at zero.
+* ``flow/synth_hier.tcl`` runs the ORFS synthesis script with two more rounds
+  of ``opt -hier`` after the fine pass. Constants that appear only once adders
+  and ROMs are mapped to gates, such as bit 9 of the file's read address,
+  come after the coarse pass, so without these rounds the logic behind them
+  stays.
+* The floorplan stage removes cells that drive nothing
+  (``eliminate_dead_logic``). Synthesis keeps the ports of every module, so
+  an output that no parent reads is still driven, mostly by a tie cell
+  through a port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist of the patched RTL
+     - Cells
+     - Standard-cell area (µm²)
+     - Accumulator file cells
+   * - Release settings
+     - 68,226
+     - 8,489.1
+     - 7,804
+   * - ``SYNTH_OPT_HIER``
+     - 67,319
+     - 8,375.6
+     - 7,804
+   * - ``SYNTH_OPT_HIER`` and ``flow/synth_hier.tcl``
+     - 64,995
+     - 8,146.9
+     - 6,384
+   * - the same, after the floorplan removes 599 unloaded cells
+     - 64,396
+     - 8,103.2
+     - 6,384
+
+Areas are Liberty areas without the SRAMs, from ``scripts/module_area.py``
+and the floorplan log of the development build. The record of release 1.5
+gives them by unit.
 
 Outline
 ~~~~~~~
@@ -980,9 +1018,9 @@ Outline
 Less the pin margin of 2.16 µm (eight rows) on every side, the core may be
 155.68 µm on a side. Snapped down to the site grid of 0.054 x 0.270 µm it is
 2,882 sites by 576 rows, 155.628 x 155.520 µm (24,203 µm²), and the die is
-159.948 x 159.840 µm (25,566 µm²). The derivative's netlist covers 8,938 µm²
+159.948 x 159.840 µm (25,566 µm²). The derivative's netlist covers 8,666 µm²
 of cells once every flop is a scan flop, the taps 103 µm² and the six macros
-5,618 µm², 14,659 µm² in all, so the floorplan starts at 60.6%. The release
+5,618 µm², 14,386 µm² in all, so the floorplan starts at 59.4%. The release
 netlist's 9,052 µm² of scan cells would start at 61.1%.
 
 The release floorplan does not fit the square. Along the south edge the RE
@@ -1168,6 +1206,19 @@ registers of an upper branch that come more than half a step (12.5 ps)
 ahead of the register mean move to a leaf buffer of their own on that net,
 with delay buffers ahead of it for the rest of the difference. The release
 tree keeps its build, so release 1.3's figures stay as they are.
+``make clocks`` fails on the derivative where a reset synchronizer is the
+earliest or the latest ``clk`` register (``SKEW_EXCLUDED``), so the skew is
+set by functional registers.
+
+Timing ECO and models
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface budgets refer to the register nearest the mean clock arrival
+(``at_mean_arrival``), which is chosen when the SDC is read. The
+derivative's timing ECO reads the extracted parasitics first, so that the
+register is the one that sign-off chooses. Its timing models carry a
+clock-to-output point between each two of the tool's, 13 loads from 1.44
+to 92.16 fF, timed like the others.
 
 Sizing
 ------

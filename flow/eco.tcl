@@ -41,7 +41,15 @@ foreach inst [$block getInsts] {
 }
 
 # setup: SLVT in for LVT on the failing paths, with 3 ps to spare
-repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint
+# eco_apply.tcl carries only the threshold-voltage swaps over to the routed database.
+# In the compact build the repair met its last picoseconds by swapping commutative
+# pins and, in its last gasp, by sizing a cell up, which were then lost, so there it
+# makes threshold-voltage swaps alone (ECO_VT_SWAPS_ONLY).
+set other_moves {}
+if {[info exists ::env(ECO_VT_SWAPS_ONLY)] && $::env(ECO_VT_SWAPS_ONLY)} {
+  set other_moves {-skip_pin_swap -skip_last_gasp}
+}
+repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint {*}$other_moves
 
 # hold: LVT back in for SLVT on the failing paths, kept only where setup stays met
 proc twin {master flavour} {
