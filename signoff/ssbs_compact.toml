@@ -11,3 +11,9 @@ stage = "recover"
 synth = "build/ssbs_compact/synth.v"
 odb = "build/ssbs_compact/$stage.odb"
 gds = "build/ssbs_compact/final.gds"
+
+# leakage at TT on the workload after the derivative's own threshold-voltage recovery,
+# SRAM macros included: 0.806 mW reached, against release 1.3's 0.816 mW
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.807
