@@ -45,10 +45,8 @@ foreach inst [$block getInsts] {
 # In the compact build the repair met its last picoseconds by swapping commutative
 # pins and, in its last gasp, by sizing a cell up, which were then lost, so there it
 # makes threshold-voltage swaps alone (ECO_VT_SWAPS_ONLY).
-set other_moves {}
-if {[info exists ::env(ECO_VT_SWAPS_ONLY)] && $::env(ECO_VT_SWAPS_ONLY)} {
-  set other_moves {-skip_pin_swap -skip_last_gasp}
-}
+set vt_only [expr {[info exists ::env(ECO_VT_SWAPS_ONLY)] && $::env(ECO_VT_SWAPS_ONLY)}]
+set other_moves [expr {$vt_only ? {-skip_pin_swap -skip_last_gasp} : {}}]
 repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint {*}$other_moves
 
 # hold: LVT back in for SLVT on the failing paths, kept only where setup stays met
@@ -59,6 +57,35 @@ proc twin {master flavour} {
     return NULL
   }
   [ord::get_db] findMaster $other
+}
+
+# setup: capturing registers to SLVT
+# repair_timing swaps no register, so in the compact build an endpoint still below the
+# margin takes its register's SLVT twin, with its shorter setup time, where hold at FF
+# stays met.
+if {$vt_only} {
+  # The paths are read before any swap, since a swap frees them.
+  set flops {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 3e-12 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set flop [sta::sta_to_db_inst [[$end pin] instance]]
+    if {$flop ne "NULL" && [$flop findITerm CLK] ne "NULL"} {
+      lappend flops $flop
+    }
+  }
+  set registers 0
+  foreach flop [lsort -unique $flops] {
+    set master [$flop getMaster]
+    set faster [twin $master SL]
+    if {$faster eq "NULL"} continue
+    $flop swapMaster $faster
+    if {[sta::worst_slack -min -corner fast] < 0} {
+      $flop swapMaster $master
+    } else {
+      incr registers
+    }
+  }
+  puts "eco: $registers capturing registers to SLVT for setup"
 }
 
 set hold_margin 3.0

@@ -29,3 +29,18 @@ ssbs-eco,setup_slack_ns,0.007924
 ssbs-eco,synth_cells,68220
 ssbs-eco,timed_endpoints,32426
 ssbs-eco,wire_length_um,354039
+ssbs_compact,bench_candidate_cycles,445
+ssbs_compact,bench_decision_cycles,18
+ssbs_compact,cell_area_um2,9104.19
+ssbs_compact,core_area_um2,24203.3
+ssbs_compact,die_area_um2,25566.1
+ssbs_compact,excepted_endpoints,1660
+ssbs_compact,exceptions,14
+ssbs_compact,hold_slack_ns,0.003346
+ssbs_compact,max_delays_ns,0.8138
+ssbs_compact,period_ns,0.8138
+ssbs_compact,power_mw,51.9348
+ssbs_compact,setup_slack_ns,-0.00056
+ssbs_compact,synth_cells,64989
+ssbs_compact,timed_endpoints,32212
+ssbs_compact,wire_length_um,338980
