@@ -334,7 +334,9 @@ derivative's other risks.
      - medium
      - The release grid is kept, with its M8 and M9 pitch of 27 µm. Its
        drop scales with the power density, about 2.8% against the 3% limit.
-     - The ``ir`` check of the derivative's sign-off run
+     - The ``ir`` check of the derivative's sign-off run: 2.997% in the
+       development build of commit edace1c, at the east LLR SRAMs beyond the
+       last M9 strap, which leaves no margin
    * - CD8
      - Scan pins: the south edge between the RE buffer and the south-east
        LLR pair is 57 µm long, against the release's 44 µm between the RE

@@ -1289,3 +1289,113 @@ of arc but the minimum clock tree path at SS. At SS they asked for up to
 short, and gave ``apb_prdata`` a minimum delay 563 ps long, because its
 single arc held the maximum delay for the minimum too. runs/release_1_1.rst
 and runs/release_1_2.rst compare them row by row.
+
+Compact derivative
+------------------
+
+Release 1.5 adds a derivative of the block for a square slot of at most
+160.0 x 160.0 µm ("Llanfyllin-SSBS specification", section "Compact
+derivative"). It has the function, ports, registers, clocks, modes and
+budgets of release 1.4, and everything above holds for it unless this
+section says otherwise. Its views are written by ``make CONFIG=compact
+views`` to ``build/ssbs_compact/views`` with the same names as the
+release's, from ``build/ssbs_compact/recover.odb``. The figures of this
+section come from the development build of commit edace1c
+(runs/release_1_5.rst), which is not signed off.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (µm)
+     - Upper right (µm)
+     - Size (µm)
+     - Area (µm²)
+   * - Die
+     - 0, 0
+     - 159.948, 159.840
+     - 159.948 x 159.840
+     - 25,566.1
+   * - Core
+     - 2.16, 2.16
+     - 157.788, 157.680
+     - 155.628 x 155.520
+     - 24,203.3
+
+The interfaces keep their edges, layers and bit order, and the pins their
+size. Pin centres in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Interface
+     - Span (µm)
+   * - West (x = 0)
+     - M4
+     - 57
+     - ``s_axis_re_tdata[47:0]``, ``tlast``, ``tready``, ``tuser[5:0]``,
+       ``tvalid``
+     - y 90.732 to 153.612
+   * - East (x = 159.948)
+     - M4
+     - 93
+     - ``m_axis_llr_tdata[63:0]``, ``tlast``, ``tready``, ``tuser[7:0]``,
+       ``tvalid``, then ``crc_data[15:0]``, ``crc_ready``, ``crc_valid``
+     - y 48.492 to 111.804
+   * - North (y = 159.840)
+     - M5
+     - 8
+     - ``clk`` (47.148), ``rst_n`` (49.164), ``status_busy``,
+       ``status_decision``, ``status_detected``, ``status_hypothesis[2:0]``
+     - x 47.148 to 57.660
+   * - North (y = 159.840)
+     - M5
+     - 91
+     - ``irq`` (62.412), ``pclk`` (62.940), ``presetn`` (63.420), then
+       ``apb_paddr[11:0]`` to ``apb_pwrite`` in name order
+     - x 62.412 to 107.916
+   * - South (y = 0)
+     - M5
+     - 25
+     - ``scan_en`` (53.724), ``scan_in[11:0]``, ``scan_out[11:0]``
+     - x 53.724 to 108.204
+
+The LLR and CRC pins lie between the two LLR SRAM pairs at the east edge,
+and the APB pins west of the north-east pair, so the decoder sits east of
+the block and the APB bridge north of its west half.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The grid has the release's layers, widths and 27 µm pitch of the M8 and
+M9 supply pins, six straps of each net on each layer. Static IR drop in
+the sign-off run was 2.997% on the worst rail (estimate), against the
+block's 3%, at the east LLR SRAMs, which lie beyond the last M9 strap, so
+the chip share of the drop budget is as for the release with no margin
+left in the block.
+
+Clocks and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` reaches its registers at a mean of 298 ps at SS, between 277.8 and
+321.1 ps, and the sign-off skew is 43.3 ps. The port registers lie within
+18.2 ps of the mean (sign-off), against the bound of 40.7 ps.
+
+Views that differ from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view of the derivative is its own: the GDS, LEF, both netlists, both
+SPEF files, the scan DEF and the SDC files come from a new layout, and a
+chip that placed release 1.4 takes none of them over. The LEF has the new
+outline and pin places and the same layers. The netlist has the same ports
+and RTL names, but its cells differ. The SDC files carry other reference
+pins. The four Liberty models have the same pins and arcs as release 1.4's,
+and their clock-to-output tables have 13 loads where release 1.4's have 7
+(a point between each two), so a chip tool interpolates over half the
+span.

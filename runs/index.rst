@@ -202,3 +202,14 @@ Overflow and DRC count are given once the design is routed.
      - 9,498
      - 70,400
      - release_1_4.rst
+   * - compact derivative
+     - edace1c
+     - sign-off (FAIL on func setup at SS)
+     - -0.56
+     - -2.8
+     - 3.3
+     - 0
+     - 0
+     - 9,104
+     - 66,855
+     - release_1_5.rst

@@ -387,8 +387,10 @@ model_edit_case views_model_optimistic 's_axis_re_tdata[0] setup clk rise' \
   's_axis_re_tdata[0]' setup_rising rise_constraint -5
 # a clock-to-output delay 8 ps short at the table's point of 46.08 fF, within the
 # output's load limit; the comparison's points between 23.04 and 46.08 fF see half of it
+# The point is the sixth of the tool's 7 loads, or the eleventh of 13 with MODEL_MIDPOINTS.
+point=$([ "${MODEL_MIDPOINTS:-0}" = 1 ] && echo 10 || echo 5)
 model_edit_case views_model_table_point 'm_axis_llr_tdata[0] max_clock_to_output clk rise 46.08fF' \
-  'm_axis_llr_tdata[0]' rising_edge cell_rise -8 5
+  'm_axis_llr_tdata[0]' rising_edge cell_rise -8 $point
 # an output allowed 10 fF more than its driver can take
 model_edit_case views_model_load_limit 'irq max_capacitance - -' irq - max_capacitance 10
 

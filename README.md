@@ -18,7 +18,38 @@ SRAM macros blue, M8 and M9 supply straps, soft blockages green. Fill cells
 keep the flavour that they were given at routing, which is why long orange
 and grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
 
+![Compact derivative](doc/compact_layout.png)
+
+Routed layout of the compact derivative of release 1.5 in its 159.948 x
+159.840 um die (development build of commit edace1c), in the same colours
+and at a scale about 1.3 times the release picture's: RE buffer halves in
+the south-west corner, the LLR SRAM pairs at the east edge, the
+accumulator file's fence in the middle band. Drawn by
+`scripts/layout_picture.py` from its recovered DEF.
+
 ## Status
+
+Release 1.5, the compact derivative, is open. It is release 1.4's function
+in a square slot of at most 160 x 160 um, laid out anew from the patched RTL
+(`make CONFIG=compact`, `signoff/ssbs_compact.toml`, specification section
+"Compact derivative"). Its development build of commit edace1c, with the
+leakage goal of the commit after it, gave `SIGNOFF FAIL ssbs_compact (not
+signed off): 27 passed; failed: slack`: func setup at SS misses by 0.56 ps
+on 9 of 15,977 endpoints, all from `m_axis_llr_tready` into the LLR output's
+data registers (runs/release_1_5.rst, "Timing closure"). Every other
+sign-off check passed, among them die 159.948 x 159.840 um, routing with
+no overflow or violation, DRC, LVS, IR drop 2.997% (estimate, against 3%),
+clocks with a skew of 43.3 ps, crossings and sdc, and the leakage goal
+(0.806 mW at TT, estimate, against release 1.3's 0.816 mW). The four timing
+models match the block at every arc. The clean release build of all three
+configurations has not run yet. Open for release 1.5:
+
+| Item | Figure | Next step |
+| --- | --- | --- |
+| Func setup at SS | -0.56 ps, 9 endpoints at `m_axis_llr_tready` | the compact timing ECO swaps the capturing registers to SLVT (in the commit after the figures); a timing session on the recovered database put the flow's worst slack from -3.2 to +0.3 ps with hold unchanged |
+| Clean release build and `--release` of all three configurations | not run | `make signoff` from a clean checkout, then `signoff run --release` for each |
+| runs/signoff.csv rows of all configurations | ssbs_compact rows from the development build | renewed with `--record` from the release build |
+| Static IR drop | 2.997% against 3% (estimate) | the macro corners at the east edge lie beyond the last M9 strap; a grid offset for the square would give margin |
 
 Release 1.4 is signed off. It is a clean clone of commit 8b1860f with an
 empty `build/`, which ran `make signoff` at 8 threads in 2 h 29 min: every stage
@@ -235,6 +266,26 @@ worst setup path.
   and bench (`make check-eco-function`) and the new tests on the release 1.3
   RTL (`make eco-tests-on-base`).
 
+## Thread plan
+
+`make signoff` builds and signs off all three configurations on one machine
+of 15 cores, and keeps the threads in use within that:
+
+| Part | Threads | Beside |
+| --- | --- | --- |
+| release 1.3 stages to GDS | 8 (`NUM_CORES`) | compact stages |
+| compact derivative's stages, views, sign-off and checks | 6 (`COMPACT_CORES`) | everything else |
+| release 1.3 views, sign-off and checks | 4 (`POST_CORES`) | the ECO and the compact flow |
+| release 1.4 ECO stage, views, sign-off and checks | 4 (`ECO_CORES`) | release 1.3's views and the compact flow |
+| each `signoff run` | up to 4 | inside its part's share |
+
+The fan-outs (four timing models, eight recovery reports) run one thread a
+process and at most as many processes as their part has threads. Every
+stage runs at a fixed thread count, so a release build repeats a
+development build of the same commit. The compact part writes its log to
+`build/logs/compact_signoff.log`, and the ECO's to
+`build/logs/eco_signoff.log`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -249,9 +300,9 @@ worst setup path.
 | tests/bad_inputs/ | each own check run on a broken copy of its input |
 | eco/ | the release 1.4 patch of RTL, model, bench and design description, the script that applies it to a copy, and the run of the new tests on the release 1.3 RTL |
 | constraints/ | SDC by mode: func, shift, and the merged flow SDC |
-| flow/ | ORFS synthesis settings and the OpenROAD stages |
+| flow/ | ORFS synthesis settings and wrapper, the OpenROAD stages, and the plan files of the release and the compact outline in flow/plans |
 | scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its tables, leakage and slack reports, layout picture, probes quoted in runs/ |
-| signoff/ | sign-off configurations of release 1.3 and of the ECO, their shared part, locked limits and open items |
+| signoff/ | sign-off configurations of release 1.3, of the ECO and of the compact derivative, their shared part, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
@@ -261,16 +312,20 @@ The flow needs Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with
 its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq, patch
 and `signoff`, the project's sign-off command. Only a SIGNOFF PASS from
 `signoff run signoff/ssbs.toml` signs release 1.3 off, and from
-`signoff run signoff/ssbs_eco.toml` release 1.4.
+`signoff run signoff/ssbs_eco.toml` release 1.4, and from `signoff run
+signoff/ssbs_compact.toml` the compact derivative of release 1.5.
 
 ## Use
 
     make check         # the test command: sign-off function checks, model self-check,
                        # four-state and clock-gate checks, flow through global placement,
                        # early sign-off, the floorplan and scan check, the patched design
-                       # and bench of the ECO, and the new tests on the release 1.3 RTL
-    make signoff       # every stage to GDS, the ECO, the hand-off views of both, both
-                       # sign-off runs and the own checks of both final databases
+                       # and bench of the ECO, the new tests on the release 1.3 RTL, and
+                       # the compact derivative's flow to placement with its floorplan check
+    make signoff       # every stage to GDS, the ECO and the compact derivative, the
+                       # hand-off views, sign-off runs and own checks of all three
+    make CONFIG=compact final    # the compact derivative's stages in build/ssbs_compact
+    make compact-signoff         # its views, sign-off run and own checks
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
     make final         # clock tree, routing, ECO, fill and GDS
