@@ -197,10 +197,10 @@ index 2250492..2063137 100644
    // window end reasons
    localparam logic [1:0] REASON_NONE = 2'd0;
 diff --git a/rtl/ssbs_search_control.sv b/rtl/ssbs_search_control.sv
-index e0a6f07..9f8675b 100644
+index fc922ae..f238685 100644
 --- a/rtl/ssbs_search_control.sv
 +++ b/rtl/ssbs_search_control.sv
-@@ -423,6 +423,7 @@ module ssbs_search_control
+@@ -425,6 +425,7 @@ module ssbs_search_control
    // pending events and decision
    logic [EVENTS-1:0] events;
    logic [EVENTS-1:0] new_events;
@@ -208,7 +208,7 @@ index e0a6f07..9f8675b 100644
    logic              changed;
    logic              record_load;
    logic              record_taken;
-@@ -452,6 +453,7 @@ module ssbs_search_control
+@@ -454,6 +455,7 @@ module ssbs_search_control
    always_ff @(posedge clk) begin
      if (reset | apb_in_reset) begin
        events             <= '0;
@@ -216,7 +216,7 @@ index e0a6f07..9f8675b 100644
        dirty              <= 1'b0;
        decision_pending   <= 1'b0;
        record_request     <= 1'b0;
-@@ -463,6 +465,8 @@ module ssbs_search_control
+@@ -465,6 +467,8 @@ module ssbs_search_control
        events <= (record_load ? '0 : events) | new_events;
        dirty  <= (dirty & !record_load) | changed;
  
@@ -225,7 +225,7 @@ index e0a6f07..9f8675b 100644
        if (decision_accept)
          decision_pending <= 1'b1;
        else if (record_load)
-@@ -531,6 +535,7 @@ module ssbs_search_control
+@@ -533,6 +537,7 @@ module ssbs_search_control
        record_data[RECORD_REASON +: 2]              <= reason;
        record_data[RECORD_PASS_ENTRY +: 3]          <= pass_entry;
        record_data[RECORD_PASS_TAG +: 5]            <= pass_tag;

@@ -245,10 +245,13 @@ module ssbs_ingest
     end
   end
 
-  // tready, kept low ahead of a first beat that may not start
+  // tready, kept low ahead of a first beat that may not start and while one waits
+  // (a first beat after an end that the framing did not foresee)
   logic first_ahead;
+  logic first_waiting;
 
-  assign first_ahead = expect_first_next | (expect_last_next & s_axis_re_tready);
+  assign first_ahead   = expect_first_next | (expect_last_next & s_axis_re_tready);
+  assign first_waiting = head_valid & head.first & !(candidate_allowed & settle == 2'd0);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -256,7 +259,7 @@ module ssbs_ingest
     else
       s_axis_re_tready <= window_open
                         & (fifo_count_next == 2'd0 | (fifo_count_next == 2'd1 & !s_axis_re_tready))
-                        & !(first_ahead & !candidate_allowed);
+                        & !(first_ahead & !candidate_allowed) & !first_waiting;
   end
 
   // candidate and beat events

@@ -289,51 +289,37 @@ module ssbs_llr_output
     end
   end
 
-  // judged verdicts wait here while records are held
+  // a judged verdict takes effect in the next cycle, whatever records wait, so its
+  // counters, pass fields and event follow the order of the handshakes; crc_ready is
+  // low from the second cycle after an accepted verdict until its record has crossed
+  logic       judged_valid;
   logic [9:0] judged;
-  logic [9:0] queue [2];
-  logic [1:0] queue_valid;
-  logic [1:0] queue_valid_next;
-  logic [1:0] holdoff;
-  logic       issue;
+  logic [9:0] judged_held;
 
   assign judged = {match, crc_pass_port, tag_entry[oldest_tag], oldest_tag};
-  assign issue = queue_valid[0] && !verdict_hold && (holdoff == '0);
 
   // no verdict between the pin and its record pulse
-  assign verdict_idle = !verdict_taken && (queue_valid == '0) && !verdict_recorded && !verdict_unasked;
-
-  always_comb begin
-    queue_valid_next = issue ? {1'b0, queue_valid[1]} : queue_valid;
-    if (verdict_taken)
-      queue_valid_next = {queue_valid_next[0], 1'b1};
-  end
+  assign verdict_idle = !verdict_taken && !judged_valid && !verdict_recorded && !verdict_unasked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_valid <= '0;
-      holdoff <= '0;
+      judged_valid <= 1'b0;
       crc_ready <= 1'b0;
       verdict_recorded <= 1'b0;
       verdict_unasked <= 1'b0;
     end else begin
-      queue_valid <= queue_valid_next;
-      holdoff <= {holdoff[0], issue};
-      crc_ready <= !verdict_hold && !verdict_taken && (queue_valid_next == '0) && !issue && (holdoff == '0);
-      verdict_recorded <= issue && queue[0][9];
-      verdict_unasked <= issue && !queue[0][9];
+      judged_valid <= verdict_taken;
+      crc_ready <= !verdict_hold && verdict_idle;
+      verdict_recorded <= judged_valid && judged_held[9];
+      verdict_unasked <= judged_valid && !judged_held[9];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (verdict_taken && (issue ? !queue_valid[1] : !queue_valid[0]))
-      queue[0] <= judged;
-    else if (issue)
-      queue[0] <= queue[1];
     if (verdict_taken)
-      queue[1] <= judged;
-    if (issue)
-      {verdict_pass, verdict_entry, verdict_tag} <= queue[0][8:0];
+      judged_held <= judged;
+    if (judged_valid)
+      {verdict_pass, verdict_entry, verdict_tag} <= judged_held[8:0];
   end
 
 endmodule

@@ -114,8 +114,10 @@ module ssbs_search_control
   logic start_take;
   logic window_begin;
 
-  // a verdict judged before the window begins is counted in the old window
-  assign start_take   = request_synced & !start_acknowledge
+  // a verdict judged before the window begins is counted in the old window; while the
+  // APB side is in reset its request and configuration are about to be reset, so the
+  // request is not taken (the synchronized reset arrives ahead of the reset values)
+  assign start_take   = request_synced & !start_acknowledge & !apb_in_reset
                       & !record_request & !acknowledge_synced & !dirty & verdict_idle;
   assign window_begin = start_take & start_armed & !core_busy;
 
@@ -192,7 +194,7 @@ module ssbs_search_control
                      & !correlator_busy & !equalize_start
                      & (stopped | (all_ended & taken == 2'b00 & !streams_unanswered));
   assign finish        = drain_ready & quiet_count == 2'd3;
-  assign finish_reason = stopped ? stop_reason : REASON_DONE;
+  assign finish_reason = stopped ? stop_reason : pass_stop ? REASON_PASS : REASON_DONE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
