@@ -6,15 +6,17 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 # configuration of the layout flow
-# release: the layout of releases 1.0 to 1.3 (and 1.4's base), from the RTL in rtl/.
-# compact: the compact derivative of release 1.5 in its square slot, from the patched
-# RTL of release 1.4 in build/eco, synthesized with constants and unused ports
-# propagated across the kept module boundaries. Both run the same stage scripts; the
-# plan file in flow/plans holds what differs in the floorplan and its check.
+# Both configurations lay out the RTL of rtl/ with the CRC-fail patch of eco/ applied
+# in build/eco, and run the same stage scripts; the plan file in flow/plans holds what
+# differs in the floorplan and its check.
+# release: the release outline of 210.87 x 142.02 um.
+# compact: the compact derivative in its square slot, synthesized with constants and
+# unused ports propagated across the kept module boundaries.
 CONFIG ?= release
+ECO_SOURCE := $(BUILD)/eco
+DESIGN_JSON := $(ECO_SOURCE)/design.json
 ifeq ($(CONFIG),compact)
 RUN ?= $(BUILD)/$(DESIGN)_compact
-DESIGN_JSON := $(BUILD)/eco/design.json
 SIGNOFF_NAME := $(DESIGN)_compact
 SYNTH_SCRIPT_FILE := flow/synth_hier.tcl
 SYNTH_SETTINGS := SYNTH_OPT_HIER=1 SYNTH_SCRIPT=$(abspath $(SYNTH_SCRIPT_FILE))
@@ -23,7 +25,6 @@ MODEL_MIDPOINTS := 1
 ECO_VT_SWAPS_ONLY := 1
 else ifeq ($(CONFIG),release)
 RUN ?= $(BUILD)/$(DESIGN)
-DESIGN_JSON := design.json
 SIGNOFF_NAME := $(DESIGN)
 SYNTH_SCRIPT_FILE :=
 SYNTH_SETTINGS :=
@@ -34,7 +35,9 @@ else
 $(error CONFIG is release or compact, not $(CONFIG))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-RTL_FILES ?= $(shell jq -r '.files[]' $(DESIGN_JSON))
+# the patched copies, named from the project's file list so that a missing copy is made
+# by its rule before any hash reads it
+RTL_FILES ?= $(addprefix $(ECO_SOURCE)/src/,$(shell jq -r '.files[]' design.json))
 export FLOW_PLAN := $(abspath flow/plans/$(CONFIG).tcl)
 # registers that the clock report allows at neither end of the clk arrivals
 export SKEW_EXCLUDED
@@ -74,6 +77,7 @@ inputs_scan := flow/common.tcl flow/scan_swap.tcl $(FLOW_SDC_FILES) $(HASH)/grid
 inputs_place := flow/common.tcl flow/place.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/scan
 inputs_detail := flow/common.tcl flow/detail.tcl flow/report_timing.tcl $(SDC_FILES) $(HASH)/place
 
+$(HASH)/synth: $(DESIGN_JSON)
 $(HASH)/floorplan: $(HASH)/synth
 $(HASH)/grid: $(HASH)/floorplan
 $(HASH)/scan: $(HASH)/grid
@@ -134,7 +138,7 @@ check-floorplan: $(RUN)/place.odb
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # bench, coverage and mutants on the RTL
-check-function:
+check-function: $(DESIGN_JSON)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
 
 check-model:
@@ -148,7 +152,7 @@ check-clock-gates:
 	sh tests/clock_gates/run.sh $(BUILD)/clock_gates
 
 # the test command: every check runs, and the count of failures decides
-CHECKS := check-model check-function check-four-state check-clock-gates early check-floorplan check-eco-function \
+CHECKS := check-model check-function check-port-faults check-four-state check-clock-gates early check-floorplan \
   eco-tests-on-base compact-early
 check:
 	@passed=0; failed=0; \
@@ -161,9 +165,8 @@ check:
 
 # constraints, taps, floorplan and scan targets of the compact derivative's placed database
 .PHONY: compact-early
-compact-early:
-	@$(MAKE) --no-print-directory eco-source && \
-	status=0; $(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) early || status=1; \
+compact-early: $(DESIGN_JSON)
+	@status=0; $(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) early || status=1; \
 	$(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) check-floorplan || status=1; exit $$status
 
 clean:
@@ -310,7 +313,7 @@ ACTIVITY ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 RECOVERY_REPORTS = $(foreach corner,TT SS,leakage:$(1):$(corner):func) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF,slack:$(1):$(corner):$(mode)))
 # The eight reports of a database run FANOUT_JOBS at a time, at FANOUT_THREADS each.
-FANOUT_JOBS ?= 8
+FANOUT_JOBS ?= 4
 .PHONY: recovery-report
 recovery-report: $(RUN)/recover.odb
 	@mkdir -p $(RUN)/reports/recovery
@@ -351,26 +354,18 @@ check-scan-shift:
 check-bad-inputs: $(RUN)/place.odb $(RUN)/detail.odb $(RUN)/cts.odb $(RUN)/recover.odb
 	INPUT_RUN=$(RUN) THREADS=$(NUM_CORES) sh tests/bad_inputs/run.sh $(CHECKS_DIR)/bad_inputs
 
-# The whole sign-off of all three configurations: every stage to GDS, the views, the
-# command and the project's own checks, for the release 1.3 layout, for the ECO of
-# release 1.4 on it, and for the compact derivative of release 1.5. Every check runs,
-# and the count of failures decides.
+# The whole sign-off of both configurations: every stage to GDS, the views, the command
+# and the project's own checks. Every check runs, and the count of failures decides.
 #
-# Thread plan, for 15 cores: the release 1.3 layout runs at NUM_CORES (8) beside the
-# compact derivative's at COMPACT_CORES (6), 14 threads. Once release 1.3's GDS is
-# written, its views, sign-off and checks run at POST_CORES (4) beside the ECO's stage,
-# views, sign-off and checks at ECO_CORES (4), while the compact flow goes on at 6: 14
-# again. The fixed fan-outs (the four models of the views, the eight recovery reports)
-# run at one thread a process and at most FANOUT_JOBS processes at a time, within the
-# threads of their configuration. Each sign-off run of the command uses up to 4.
+# Thread plan, for 15 cores: the release outline's layout runs at NUM_CORES (8) beside
+# the compact derivative's at COMPACT_CORES (6), 14 threads. The fixed fan-outs (the
+# four models of the views, the eight recovery reports) run at FANOUT_THREADS a process
+# and at most FANOUT_JOBS processes at a time, within the threads of their
+# configuration. Each sign-off run of the command uses up to 4.
 SIGNOFF_ARGS ?=
 COMPACT_CORES := 6
-POST_CORES := 4
-POST = NUM_CORES=$(POST_CORES) FANOUT_THREADS=1 FANOUT_JOBS=$(POST_CORES)
 SIGNOFF_CHECKS := targets clocks recovery-report untimed-report check-four-state check-scan-shift check-bad-inputs
 COMPACT_CHECKS := check-floorplan targets clocks recovery-report untimed-report check-scan-shift check-bad-inputs
-ECO_CHECKS := eco-scan-shift eco-def-touched eco-tests-on-base eco-bad-inputs
-ECO_LOG := $(BUILD)/logs/eco_signoff.log
 COMPACT_LOG := $(BUILD)/logs/compact_signoff.log
 # runs each check target of its first argument with the settings of its second,
 # counting into passed and failed
@@ -384,8 +379,8 @@ ADD_COUNTS = part_passed=$$(sed -n 's/^$(1): \([0-9]*\) passed.*/\1/p' $(2) | ta
   part_failed=$$(sed -n 's/^$(1): [0-9]* passed, \([0-9]*\) failed/\1/p' $(2) | tail -1); \
   passed=$$((passed + $${part_passed:-0})); failed=$$((failed + $${part_failed:-0})); \
   grep -q "^$(1): [0-9]* passed, [0-9]* failed" $(2) || { failed=$$((failed + 1)); echo "check failed: $(1) did not finish"; }
-.PHONY: signoff release-signoff compact-signoff config-signoff check-scan-shift check-bad-inputs eco-signoff
-signoff:
+.PHONY: signoff release-signoff compact-signoff config-signoff check-scan-shift check-bad-inputs
+signoff: $(DESIGN_JSON)
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) --no-print-directory compact-signoff > $(COMPACT_LOG) 2>&1 & compact=$$!; \
 	passed=0; failed=0; \
@@ -397,23 +392,18 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.3 and the ECO of release 1.4 on it
+# the release outline
 release-signoff: $(RUN)/final.gds
-	@$(MAKE) --no-print-directory eco-signoff > $(ECO_LOG) 2>&1 & eco=$$!; \
-	passed=0; failed=0; \
-	if $(MAKE) --no-print-directory views $(POST); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
+	@passed=0; failed=0; \
+	if $(MAKE) --no-print-directory views; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: views"; fi; \
 	if $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "check failed: signoff run"; fi; \
-	$(call RUN_CHECKS,$(SIGNOFF_CHECKS),$(POST)); \
-	wait $$eco; echo "ECO sign-off and checks (log $(ECO_LOG)):"; grep -E "^(SIGNOFF|check failed|ECO:)" $(ECO_LOG); \
-	$(call ADD_COUNTS,ECO,$(ECO_LOG)); \
-	$(call RUN_CHECKS,eco-lef); \
+	$(call RUN_CHECKS,$(SIGNOFF_CHECKS)); \
 	echo "RELEASE: $$passed passed, $$failed failed"
 
 # the compact derivative, in a make of its own configuration
-compact-signoff:
-	@$(MAKE) --no-print-directory eco-source && \
-	$(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) FANOUT_THREADS=1 \
+compact-signoff: $(DESIGN_JSON)
+	@$(MAKE) --no-print-directory CONFIG=compact NUM_CORES=$(COMPACT_CORES) FANOUT_THREADS=1 \
 	  FANOUT_JOBS=$(COMPACT_CORES) config-signoff
 
 # layout, views, sign-off and own checks of the configuration
@@ -425,120 +415,19 @@ config-signoff: $(RUN)/final.gds
 	$(call RUN_CHECKS,$(COMPACT_CHECKS)); \
 	echo "COMPACT: $$passed passed, $$failed failed"
 
-# the ECO's layout, views, sign-off and own checks
-eco-signoff:
-	@passed=0; failed=0; \
-	if $(MAKE) --no-print-directory eco-views; then passed=$$((passed + 1)); \
-	  if $(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "check failed: ECO signoff run"; fi; \
-	else failed=$$((failed + 1)); echo "check failed: ECO stage or views"; fi; \
-	$(call RUN_CHECKS,$(ECO_CHECKS)); \
-	echo "ECO: $$passed passed, $$failed failed"
+# RTL, model, bench and vectors with the CRC-fail interrupt of release 1.4, patched into
+# a copy under build/eco
+.PHONY: eco-source eco-tests-on-base check-port-faults
 
-# CRC-fail interrupt of release 1.4, a functional ECO on the routed release 1.3 database
-# The patched RTL, model and testbench are built in a copy, and their synthesis is only
-# the reference for equivalence. The layout comes from recover.odb by script.
-ECO_SOURCE := $(BUILD)/eco
-ECO_BASE := $(BUILD)/$(DESIGN)
-ECO_RUN := $(BUILD)/$(DESIGN)_eco
-ECO_HASH := $(ECO_RUN)/hash
-ECO_CORES := 4
-.PHONY: eco-source eco-synth eco-stage eco-final eco-views eco-scan-shift eco-tests-on-base eco-lef check-eco-function
-
-$(ECO_SOURCE)/design.json: eco/source.sh eco/crc_fail_irq.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) \
+$(DESIGN_JSON): eco/source.sh eco/crc_fail_irq.patch design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
   $(wildcard model/*.py) $(wildcard tests/cases/*)
 	sh eco/source.sh $(ECO_SOURCE)
-eco-source: $(ECO_SOURCE)/design.json
+eco-source: $(DESIGN_JSON)
 
-ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_SOURCE))/orfs \
-  NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
-ECO_ORFS_RESULTS = $(abspath $(ECO_SOURCE))/orfs/results/asap7/$(DESIGN)/base
-
-$(ECO_SOURCE)/synth.v: $(ECO_SOURCE)/design.json flow/config.mk
-	files="$$(jq -r '.files[]' $(ECO_SOURCE)/design.json | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"; \
-	$(ECO_ORFS) VERILOG_FILES="$$files" clean_synth && \
-	$(ECO_ORFS) VERILOG_FILES="$$files" $(ECO_ORFS_RESULTS)/1_2_yosys.v
-	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
-eco-synth: $(ECO_SOURCE)/synth.v
-
-inputs_irq := flow/common.tcl flow/rvt.tcl flow/irq_eco.tcl flow/irq_eco_route.tcl flow/irq_eco_join.tcl \
-  flow/irq_eco_check.tcl scripts/def_nets.py $(SDC_FILES) $(ECO_BASE)/hash/recover
-inputs_irq_final := scripts/layout_picture.py $(ECO_HASH)/irq
-$(ECO_HASH)/irq: $(ECO_BASE)/hash/recover $(ECO_SOURCE)/synth.v
-$(ECO_HASH)/irq_final: $(ECO_HASH)/irq
-$(ECO_HASH)/%: FORCE
-	@mkdir -p $(@D)
-	@cat $(inputs_$*) $(ECO_SOURCE)/synth.v | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
-
-ECO_STAGE = RUN_DIR=$(abspath $(ECO_RUN)) BASE_DIR=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_SOURCE)/synth.v) \
-  NUM_CORES=$(ECO_CORES) $(OPENROAD) -threads $(ECO_CORES) -no_init -exit
-
-# the edit, the route of the touched nets in a scratch session, their wiring joined to
-# the edited database and checked there, the DEF comparison of every routed net, the
-# scan DEF, and the guard check of each new cell
-$(ECO_RUN)/irq.odb: $(ECO_HASH)/irq | $(ECO_BASE)/recover.odb $(ECO_SOURCE)/synth.v
-	@mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports
-	$(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco.log flow/irq_eco.tcl
-	rm -f $(ECO_RUN)/irq_keep.txt; touch $(ECO_RUN)/irq_keep.txt
-	for round in 1 2 3 4 5 6; do \
-	  $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_route_$$round.log flow/irq_eco_route.tcl || exit 1; \
-	  $(PYTHON_EXE) scripts/def_nets.py moved $(ECO_RUN)/irq_edit.def $(ECO_RUN)/irq_route.def \
-	    $(ECO_RUN)/irq_keep.txt $(ECO_RUN)/irq_moved.txt || exit 1; \
-	  cat $(ECO_RUN)/irq_touched.txt $(ECO_RUN)/irq_moved.txt > $(ECO_RUN)/irq_rerouted.txt; \
-	  $(PYTHON_EXE) scripts/def_nets.py wires $(ECO_RUN)/irq_route.def $(ECO_RUN)/irq_rerouted.txt \
-	    $(ECO_RUN)/irq_wires.tcl || exit 1; \
-	  $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_eco_join_$$round.log flow/irq_eco_join.tcl; status=$$?; \
-	  test $$status -eq 3 || break; \
-	done; test $$status -eq 0
-	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_rerouted.txt \
-	  > $(ECO_RUN)/reports/irq_def.rpt; status=$$?; tail -2 $(ECO_RUN)/reports/irq_def.rpt; exit $$status
-	$(PYTHON_EXE) scripts/def_nets.py scandef $(ECO_BASE)/$(DESIGN).scandef $(ECO_RUN)/irq_stitches.txt \
-	  $(ECO_RUN)/$(DESIGN).scandef
-	for mode in func shift flow; do \
-	  MODE=$$mode $(ECO_STAGE) -log $(ECO_RUN)/logs/irq_check_$$mode.log flow/irq_eco_check.tcl || exit 1; \
-	done
-eco-stage: $(ECO_RUN)/irq.odb
-
-$(ECO_RUN)/final.gds: $(ECO_HASH)/irq_final | $(ECO_RUN)/irq.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_RUN)/final.lyt --lef-files $(LAYOUT_LEFS) \
-	  --reference-dir $(ECO_RUN)
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_RUN)/irq.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_RUN)/final_stream.gds \
-	  -rd tech_file=$(ECO_RUN)/final.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(ECO_RUN)/logs/final_gds.log 2>&1
-	mv $(ECO_RUN)/final_stream.gds $@
-	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(ECO_RUN)/irq.def -rd png_file=$(ECO_RUN)/reports/final.png
-eco-final: $(ECO_RUN)/final.gds
-
-eco-views: $(ECO_RUN)/final.gds
-	$(MAKE) --no-print-directory -o $(ECO_RUN)/irq.odb views RUN=$(ECO_RUN) VIEW_DB=$(ECO_RUN)/irq.odb \
-	  NUM_CORES=$(ECO_CORES) FANOUT_THREADS=1
-
-# the hand-off LEF must not change
-eco-lef:
-	cmp $(ECO_BASE)/views/$(DESIGN).lef $(ECO_RUN)/views/$(DESIGN).lef && echo "LEF of the ECO equals release 1.3's"
-
-# Own check of the ECO's target that no net it did not touch is rerouted: the DEF
-# comparison against the 46 touched nets alone. The stage's own comparison, against
-# the touched nets and those that the router moved out of their way, guards the
-# database; this one counts the miss of release 1.4, listed in signoff/pending.
-eco-def-touched:
-	$(PYTHON_EXE) scripts/def_nets.py compare $(ECO_BASE)/recover.def $(ECO_RUN)/irq.def $(ECO_RUN)/irq_touched.txt \
-	  > $(ECO_RUN)/reports/irq_def_touched.rpt; status=$$?; tail -2 $(ECO_RUN)/reports/irq_def_touched.rpt; exit $$status
-
-eco-scan-shift:
-	sh tests/scan_shift/run.sh $(ECO_RUN)/views/$(DESIGN).v $(ECO_RUN)/views/$(DESIGN).scandef $(BUILD)/eco_scan_shift
-
-# the patched design and bench of the ECO
-check-eco-function: $(ECO_SOURCE)/design.json
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/$(DESIGN)-eco.bench
-
-# each own check of the ECO on a broken copy of its input, which it must fail
-.PHONY: eco-bad-inputs
-eco-bad-inputs:
-	sh tests/bad_inputs/eco.sh $(BUILD)/eco_bad_inputs
-
-# the new tests fail on the release 1.3 RTL
-eco-tests-on-base: $(ECO_SOURCE)/design.json
+# the patch's new bench runs fail on the unpatched RTL
+eco-tests-on-base: $(DESIGN_JSON)
 	sh eco/tests_on_base.sh $(BUILD)/eco_tests_on_base
+
+# the bench runs of the port repairs fail on the RTL before them
+check-port-faults:
+	sh tests/port_faults/run.sh $(BUILD)/port_faults

@@ -868,12 +868,15 @@ registers missed hold into the core's sampled copy by up to 16 ps at FF.
 Functional ECO of release 1.4
 -----------------------------
 
-Release 1.4 adds the CRC-fail interrupt to the routed release 1.3 database
-without rebuilding it. The RTL, bench and model of release 1.3 stay as they
-are, so ``make`` still rebuilds that database, and the change is a patch
-(``eco/crc_fail_irq.patch``) applied to a copy under ``build/eco``. The
-patched RTL is synthesized with the release flow's settings only as the
-reference for equivalence.
+Release 1.4 added the CRC-fail interrupt to the routed release 1.3 database
+without rebuilding it. The change is a patch (``eco/crc_fail_irq.patch``)
+that ``make`` applies to a copy of the RTL, bench and model under
+``build/eco``, since the RTL in ``rtl/`` keeps the function of release 1.3.
+From release 1.5 both outlines are laid out anew from that patched copy, and
+the ECO stage below is no longer part of the build. Its scripts stay in the
+tree (``flow/irq_eco*.tcl``, ``scripts/def_nets.py``,
+``tests/bad_inputs/eco.sh``) and run from commit cb014f2, where ``make
+eco-signoff`` builds and signs off release 1.4.
 
 The ECO stage (``flow/irq_eco.tcl``) reads ``recover.odb`` and finds every
 net it joins from the cones of the bits that already exist: IRQ_STATUS and

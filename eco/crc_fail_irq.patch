@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 6212ccd..df560b1 100644
+index 125936f..2c51d69 100644
 --- a/design.json
 +++ b/design.json
-@@ -36,7 +36,8 @@
-     "data": ["tests/cases"],
-     "seconds": 40,
+@@ -38,7 +38,8 @@
      "plusargs": ["+test=workload", "+test=combining", "+test=decoder", "+test=malformed",
--                 "+test=registers", "+test=resets", "+test=races", "+test=verdict_start"]
-+                 "+test=registers", "+test=resets", "+test=races", "+test=verdict_start",
+                  "+test=registers", "+test=resets", "+test=races", "+test=verdict_start",
+                  "+test=apb_reset_start", "+test=apb_reset_start_late", "+test=verdict_pairs",
+-                 "+test=verdict_pair_order", "+test=verdict_pair_stop", "+test=malformed_last"]
++                 "+test=verdict_pair_order", "+test=verdict_pair_stop", "+test=malformed_last",
 +                 "+test=crc_fail", "+test=crc_resets", "+test=crc_reset_sweep"]
    },
    "spec": "doc/specification.rst",
@@ -234,7 +234,7 @@ index fc922ae..f238685 100644
    end
  
 diff --git a/tb/ssbs_tb.sv b/tb/ssbs_tb.sv
-index ada42b2..2cc8218 100644
+index f21ff80..4b220b7 100644
 --- a/tb/ssbs_tb.sv
 +++ b/tb/ssbs_tb.sv
 @@ -28,6 +28,7 @@ module ssbs_tb;
@@ -907,10 +907,10 @@ index ada42b2..2cc8218 100644
    // watchdog, about three times the longest run
    initial begin
      #(80.0 * 1000.0);
-@@ -2012,6 +2476,9 @@ module ssbs_tb;
-       "resets":        test_resets();
-       "races":         test_races();
-       "verdict_start": test_verdict_start();
+@@ -2018,6 +2482,9 @@ module ssbs_tb;
+       "verdict_pair_order":   test_verdict_pair_order();
+       "verdict_pair_stop":    test_verdict_pair_stop();
+       "malformed_last":       test_malformed_last();
 +      "crc_fail":      test_crc_fail();
 +      "crc_resets":    test_crc_resets();
 +      "crc_reset_sweep": test_crc_reset_sweep();

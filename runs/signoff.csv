@@ -14,21 +14,6 @@ ssbs,setup_slack_ns,0.007534
 ssbs,synth_cells,68218
 ssbs,timed_endpoints,32410
 ssbs,wire_length_um,353598
-ssbs-eco,bench_candidate_cycles,445
-ssbs-eco,bench_decision_cycles,18
-ssbs-eco,cell_area_um2,9498.01
-ssbs-eco,core_area_um2,28441.9
-ssbs-eco,die_area_um2,29947.8
-ssbs-eco,excepted_endpoints,1658
-ssbs-eco,exceptions,14
-ssbs-eco,hold_slack_ns,0.005747
-ssbs-eco,max_delays_ns,0.8138
-ssbs-eco,period_ns,0.8138
-ssbs-eco,power_mw,52.3496
-ssbs-eco,setup_slack_ns,0.007924
-ssbs-eco,synth_cells,68220
-ssbs-eco,timed_endpoints,32426
-ssbs-eco,wire_length_um,354039
 ssbs_compact,bench_candidate_cycles,445
 ssbs_compact,bench_decision_cycles,18
 ssbs_compact,cell_area_um2,9104.19

@@ -1,5 +1,6 @@
 include = ["signoff/ssbs.limits.toml", "signoff/ssbs.common.toml"]
-design = "design.json"
+# the release outline, laid out from the RTL with the CRC-fail patch of build/eco
+design = "build/eco/design.json"
 patience = 4
 
 [vars]

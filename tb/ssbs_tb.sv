@@ -2012,9 +2012,501 @@ module ssbs_tb;
       "resets":        test_resets();
       "races":         test_races();
       "verdict_start": test_verdict_start();
+      "apb_reset_start":      test_apb_reset_start(0.25);
+      "apb_reset_start_late": test_apb_reset_start(0.75);
+      "verdict_pairs":        test_verdict_pairs();
+      "verdict_pair_order":   test_verdict_pair_order();
+      "verdict_pair_stop":    test_verdict_pair_stop();
+      "malformed_last":       test_malformed_last();
       default:         fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
+
+  // port fault runs
+
+  // first edge with status_busy high
+  int busy_seen_edge = -1;
+
+  always @(negedge clk)
+    if (status_busy === 1'b1 && busy_seen_edge < 0)
+      busy_seen_edge = edge_count;
+
+  // last accepted RE beat
+  int last_beat_edge = -1000;
+
+  always @(posedge clk)
+    if (re_taken)
+      last_beat_edge <= edge_count + 1;
+
+  // end by PASS, in clk edges after the verdict handshake
+  // beats can still be accepted at that edge and the next, to be discarded
+  localparam int PASS_END_EDGES = 3;
+
+  // pclk phase against clk
+  // one low phase of pclk is stretched so that rising pclk edges fall delay_ns after rising clk edges
+  task automatic place_pclk(input real delay_ns);
+    realtime clk_rise;
+    real period_ns;
+    real late_ns;
+    real half_ns;
+    @(posedge clk);
+    clk_rise = $realtime;
+    @(posedge clk);
+    period_ns = $realtime - clk_rise;
+    clk_rise = $realtime;
+    @(posedge pclk);
+    half_ns = pclk_half_ns;
+    late_ns = $realtime + 2.0 * half_ns - clk_rise - delay_ns;
+    late_ns -= period_ns * $floor(late_ns / period_ns);
+    pclk_half_ns = half_ns + period_ns - late_ns;
+    @(negedge pclk);
+    pclk_half_ns = half_ns;
+  endtask
+
+  task automatic flush_beats();
+    flush_request = 1'b1;
+    wait (!flush_request);
+  endtask
+
+  // beats of one candidate
+  function automatic void push_candidate(input int window, input int position, input int first_beat,
+                                         input int last_beat, input int end_beat);
+    logic [47:0] descriptor;
+    int signal;
+    descriptor = candidate_memory[window_field(window, FIELD_FIRST_CANDIDATE) + position];
+    signal = int'(descriptor[15:0]);
+    for (int beat = first_beat; beat <= last_beat; beat++)
+      push_beat(beat_memory[signal * CANDIDATE_BEATS + (beat - 1) % CANDIDATE_BEATS],
+                {descriptor[21] && beat == 1, descriptor[20:16]}, beat == end_beat);
+  endfunction
+
+  // window with its own SEARCH
+  task automatic start_own_window(input int window, input logic [31:0] search, input int decisions,
+                                  input int first_stream, input int streams);
+    current_window = window;
+    configure_window(window);
+    write_register(ADDRESS_SEARCH, search);
+    @(negedge clk);
+    expected_decision_base = window_field(window, FIELD_FIRST_DECISION);
+    expected_decision_count = decisions;
+    expected_stream_base = window_field(window, FIELD_FIRST_STREAM) + first_stream;
+    expected_stream_count = streams;
+    window_candidates = int'(search[4:0]);
+    window_stop_on_pass = search[12];
+    window_verdict_timeout = window_field(window, FIELD_VERDICT_TIMEOUT);
+    clear_window_counts();
+    clear_scoreboard();
+    waiting_mark = 1'b1;
+    apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b0, 40);
+    check_count++;
+    if (apb_error !== 1'b0)
+      report_error($sformatf("START of window %0d with SEARCH %h ended with an error", window, search));
+  endtask
+
+  // caller's verdicts, replacing the decoder's
+  function automatic void queue_verdict(input logic [4:0] tag, input bit pass);
+    decoder_tag[decoder_tail % 64] = tag;
+    decoder_pass[decoder_tail % 64] = pass;
+    decoder_due[decoder_tail % 64] = 0;
+    decoder_tail++;
+  endfunction
+
+  task automatic offer_single_verdict(input logic [4:0] tag, input bit pass);
+    int accepted_before;
+    wait (!crc_valid);
+    accepted_before = verdicts_accepted;
+    decoder_head = decoder_tail;
+    queue_verdict(tag, pass);
+    hold_verdicts = 1'b0;
+    wait (verdicts_accepted == accepted_before + 1);
+    hold_verdicts = 1'b1;
+  endtask
+
+  // crc_ready stays high in the cycle after a handshake, so the second verdict is taken right behind the first
+  task automatic offer_verdict_pair(input logic [4:0] first_tag, input bit first_pass,
+                                    input logic [4:0] second_tag, input bit second_pass);
+    int accepted_before;
+    int first_edge;
+    wait (!crc_valid);
+    accepted_before = verdicts_accepted;
+    decoder_head = decoder_tail;
+    queue_verdict(first_tag, first_pass);
+    queue_verdict(second_tag, second_pass);
+    hold_verdicts = 1'b0;
+    wait (verdicts_accepted == accepted_before + 1);
+    first_edge = last_verdict_edge;
+    wait (verdicts_accepted == accepted_before + 2);
+    hold_verdicts = 1'b1;
+    check_count++;
+    if (last_verdict_edge != first_edge + 1)
+      report_error($sformatf("bench scenario takes the verdict pair at clk edges %0d and %0d, not in consecutive cycles",
+                             first_edge, last_verdict_edge));
+  endtask
+
+  // result registers against the scoreboard
+  task automatic check_window_records(input string when, input int reason);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = {11'b0, 5'(decisions_seen), 6'b0, 10'(reason)};
+    if (verdicts_pass > 0)
+      expected[9:2] = {pass_tag, pass_entry};
+    read_register(ADDRESS_WINDOW, value);
+    expect_equal($sformatf("WINDOW %s", when), value, expected);
+    read_register(ADDRESS_COUNTS, value);
+    expect_equal($sformatf("COUNTS %s", when), value,
+                 {8'(verdicts_unasked), 8'(streams_seen), 8'd0, 8'(detected_seen)});
+    read_register(ADDRESS_VERDICTS, value);
+    expect_equal($sformatf("VERDICTS %s", when), value,
+                 {8'b0, 8'(verdicts_missing), 8'(verdicts_fail), 8'(verdicts_pass)});
+  endtask
+
+  // IRQ_STATUS check and clear
+  task automatic check_irq_status(input string what, input bit error);
+    logic [31:0] value;
+    logic [3:0] expected;
+    expected = IRQ_WINDOW_DONE;
+    if (decisions_seen > 0)
+      expected |= IRQ_DECISION;
+    if (verdicts_pass > 0)
+      expected |= IRQ_CRC_PASS;
+    if (error)
+      expected |= IRQ_ERROR;
+    read_register(ADDRESS_IRQ_STATUS, value);
+    expect_equal($sformatf("%s: IRQ_STATUS", what), value[3:0], expected);
+    write_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  // registers at the window end
+  task automatic read_at_window_end(input bit at_irq, input int reason);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    if (at_irq) begin
+      while (irq !== 1'b1) begin
+        @(negedge pclk);
+        waited++;
+        if (waited > 2000)
+          fatal("no WINDOW_DONE interrupt 2000 pclk cycles after the last verdict");
+      end
+      check_window_records("at the WINDOW_DONE interrupt", reason);
+    end else begin
+      do begin
+        read_register(ADDRESS_STATUS, value);
+        waited++;
+        if (waited > 1000)
+          fatal("STATUS.BUSY still set 1000 reads after the last verdict");
+      end while (value[0] !== 1'b0);
+      check_window_records("once STATUS.BUSY reads 0", reason);
+    end
+  endtask
+
+  // APB reset across START
+  int starts_taken = 0;
+  int starts_dropped = 0;
+  int start_waits_least = 1000;
+
+  task automatic apb_reset_behind_verdicts(input int lead, input int length, input real delay_ns);
+    logic [31:0] value;
+    int setup_before;
+    bit recovered;
+    wait_core_idle();
+    write_register(ADDRESS_CELL_ID, 32'd341);
+    write_register(ADDRESS_SEARCH, 32'h0003);
+    write_register(ADDRESS_THRESHOLD, 32'h1234);
+    write_register(ADDRESS_INPUT_TIMEOUT, 32'd500);
+    clear_window_counts();
+    place_pclk(delay_ns);
+    busy_seen_edge = -1;
+    inject_tag = 5'd21;
+    inject_pass = 1'b0;
+    inject_count = 20;
+    setup_before = start_setup_edge;
+    fork
+      apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 1'b0, 200);
+      begin
+        wait (start_setup_edge != setup_before);
+        pclk_cycles(lead);
+        presetn = 1'b0;
+        apb_in_reset = 1'b1;
+        pclk_cycles(length);
+        presetn = 1'b1;
+      end
+    join
+    if (apb_error === 1'b0 && apb_waits < start_waits_least)
+      start_waits_least = apb_waits;
+
+    // remaining verdicts dropped
+    pclk_cycles(4);
+    apb_in_reset = 1'b0;
+    inject_count = 0;
+    wait (!crc_valid);
+
+    // dropped START
+    if (busy_seen_edge < 0) begin
+      starts_dropped++;
+      check_count++;
+      if (apb_error === 1'b0)
+        report_error($sformatf("START with an APB reset %0d pclk cycles after its setup phase ended without an error, but no window ran",
+                               lead));
+      wait_core_idle();
+      check_count++;
+      if (busy_seen_edge >= 0)
+        report_error($sformatf("window began after the APB reset that fell %0d pclk cycles into its START", lead));
+      return;
+    end
+
+    // window on the written configuration
+    starts_taken++;
+    while (status_busy === 1'b1 && edge_count - busy_seen_edge <= 500 + 400)
+      @(negedge clk);
+    recovered = 1'b0;
+    check_count++;
+    if (status_busy === 1'b1) begin
+      report_error($sformatf("window taken with an APB reset %0d pclk cycles (%0d long) into its START still busy %0d clk cycles after it began, INPUT_TIMEOUT 500",
+                             lead, length, edge_count - busy_seen_edge));
+      core_reset_pulse(16);
+      recovered = 1'b1;
+    end else if (idle_longest < 500 || idle_longest > 504) begin
+      report_error($sformatf("window taken with an APB reset %0d pclk cycles into its START ended after %0d idle input cycles, INPUT_TIMEOUT 500",
+                             lead, idle_longest));
+    end
+    wait_core_idle();
+    if (recovered)
+      return;
+    read_register(ADDRESS_WINDOW, value);
+    expect_equal($sformatf("WINDOW.REASON of the window with an APB reset %0d pclk cycles into its START", lead),
+                 value[1:0], REASON_INPUT_TIMEOUT);
+  endtask
+
+  task automatic test_apb_reset_start(input real clk_fraction);
+    real delay_ns;
+    reset_both();
+    wait_core_idle();
+    decoder_defaults();
+    flush_beats();
+    delay_ns = clk_fraction * 2.0 * clk_half_ns;
+    for (int lead = 1; lead <= 90; lead++)
+      apb_reset_behind_verdicts(lead, 4 + lead % 5, delay_ns);
+    $display("APB resets 1 to 90 pclk cycles into a START behind 20 verdicts, pclk %0.2f ns after clk: %0d windows, %0d dropped",
+             delay_ns, starts_taken, starts_dropped);
+    if (start_waits_least < 1000)
+      $display("START ended ahead of the APB reset %0d pclk cycles after its setup phase at the earliest",
+               start_waits_least);
+    check_count++;
+    if (starts_taken == 0 || starts_dropped == 0)
+      report_error("APB reset sweep did not reach both sides of the core's take of the START");
+    check_count++;
+    if (start_waits_least < 40)
+      report_error($sformatf("bench scenario: START ended after %0d pclk cycles, not held back by the verdicts",
+                             start_waits_least));
+  endtask
+
+  // verdict pair ending a window
+  task automatic verdict_pair_at_end(input logic [31:0] search, input bit first_pass, input bit second_pass,
+                                     input bit unasked_first, input bit at_irq, input int reason);
+    logic [4:0] tag;
+    write_register(ADDRESS_IRQ_ENABLE, IRQ_WINDOW_DONE);
+    write_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF);
+    decoder_defaults();
+    hold_verdicts = 1'b1;
+    flush_beats();
+    enqueue_window(WINDOW_LATE_FIRST);
+    start_own_window(WINDOW_LATE_FIRST, search, 2, 0, 2);
+    wait (streams_seen == 1);
+    clk_cycles(4);
+    tag = unanswered_tag[unanswered_head % 64];
+    if (unasked_first)
+      offer_single_verdict(tag, first_pass);
+
+    // pair during a record crossing
+    wait (streams_seen == 2);
+    clk_cycles(4);
+    if (unasked_first)
+      offer_verdict_pair(tag + 5'd16, 1'b0, tag + 5'd1, second_pass);
+    else
+      offer_verdict_pair(tag, first_pass, tag + 5'd1, second_pass);
+    read_at_window_end(at_irq, reason);
+    wait_window_end(20000);
+    check_window(reason, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_verdict_pairs();
+    logic [31:0] search;
+    reset_both();
+    wait_core_idle();
+    search = window_field(WINDOW_LATE_FIRST, FIELD_SEARCH);
+    for (int at_irq = 1; at_irq >= 0; at_irq--) begin
+      verdict_pair_at_end(search, 1'b0, 1'b1, 1'b0, at_irq[0], REASON_DONE);
+      verdict_pair_at_end(search, 1'b1, 1'b1, 1'b0, at_irq[0], REASON_DONE);
+      verdict_pair_at_end(search, 1'b0, 1'b1, 1'b1, at_irq[0], REASON_DONE);
+    end
+  endtask
+
+  // verdict pair and malformed end
+  task automatic test_verdict_pair_order();
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [7:0] detected;
+    int decided;
+    int paired;
+    int ended;
+    reset_both();
+    wait_core_idle();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    decoder_defaults();
+    hold_verdicts = 1'b1;
+    flush_beats();
+    push_candidate(WINDOW_LATE_FIRST, 0, 1, 80, 0);
+    start_own_window(WINDOW_LATE_FIRST, window_field(WINDOW_LATE_FIRST, FIELD_SEARCH), 2, 1, 1);
+    wait (decisions_seen == 1);
+    decided = edge_count;
+    detected = 8'(decision_memory[window_field(WINDOW_LATE_FIRST, FIELD_FIRST_DECISION)][30]);
+    seen = 32'b0;
+    fork
+      begin
+        offer_verdict_pair(stream_tag + 5'd16, 1'b0, stream_tag + 5'd17, 1'b1);
+        paired = last_verdict_edge;
+        hold_verdicts = 1'b0;
+        while (edge_count < decided + 9)
+          @(negedge clk);
+        push_candidate(WINDOW_LATE_FIRST, 0, 81, 81, 81);
+        push_candidate(WINDOW_LATE_FIRST, 1, 1, CANDIDATE_BEATS, CANDIDATE_BEATS);
+        wait (candidate_ends == 1);
+        ended = edge_count;
+      end
+
+      // COUNTS read back to back
+      for (int read = 0; read < 40; read++) begin
+        read_register(ADDRESS_COUNTS, value);
+        check_count++;
+        if (value[15:8] != 8'd0 && value[31:24] != 8'd2)
+          report_error($sformatf("COUNTS %h: the malformed end is counted, but not both unasked verdicts taken before it",
+                                 value));
+        if (value[31:24] != 8'd0 && value[7:0] < detected)
+          report_error($sformatf("COUNTS %h: unasked verdicts counted, but not the decision before them", value));
+        if (value[7:0] < seen[7:0] || value[15:8] < seen[15:8] || value[31:24] < seen[31:24])
+          report_error($sformatf("COUNTS %h after %h: a count went down", value, seen));
+        seen = value;
+      end
+    join
+    $display("decision at clk edge %0d, unasked verdicts at %0d and %0d, malformed end at %0d",
+             decided, paired - 1, paired, ended);
+    check_count++;
+    if (ended <= paired || ended > decided + 14)
+      report_error("bench scenario does not put the malformed end about 10 cycles after the decision and behind the verdicts");
+    wait_window_end(20000);
+    check_window(REASON_DONE, 1'b0, 1'b0);
+    read_register(ADDRESS_COUNTS, value);
+    expect_equal("COUNTS.MALFORMED after the window", value[15:8], 8'd1);
+    check_irq_status("window with a malformed first candidate", 1'b1);
+  endtask
+
+  // pass before a due decision
+  task automatic pass_stops_input(input bit behind_unasked);
+    string what;
+    logic [4:0] tag;
+    int due;
+    int passed;
+    int waited;
+    what = "lone pass";
+    if (behind_unasked)
+      what = "pass right behind an unasked verdict";
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    decoder_defaults();
+    hold_verdicts = 1'b1;
+    flush_beats();
+    for (int position = 0; position < 12; position++)
+      push_candidate(WINDOW_WORKLOAD, position, 1, CANDIDATE_BEATS, CANDIDATE_BEATS);
+    start_own_window(WINDOW_WORKLOAD, 32'h0000_130C, 12, 0, 12);
+    wait (streams_seen == 1);
+    due = decision_due_tail;
+    wait (decision_due_tail != due);
+    tag = unanswered_tag[unanswered_head % 64];
+    if (behind_unasked)
+      offer_verdict_pair(stream_tag + 5'd16, 1'b0, tag, 1'b1);
+    else
+      offer_single_verdict(tag, 1'b1);
+    passed = last_verdict_edge;
+    waited = 0;
+    while (status_busy === 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000)
+        fatal($sformatf("%s: window still busy 20000 cycles after the pass", what));
+    end
+    decoder_head = decoder_tail;
+    $display("%s at clk edge %0d: last beat accepted %0d edges and last decision %0d edges after it",
+             what, passed, last_beat_edge - passed, decision_edge - passed);
+    check_count++;
+    if (last_beat_edge > passed + PASS_END_EDGES + 1)
+      report_error($sformatf("%s with STOP_ON_PASS: RE beat accepted %0d clk edges after its handshake", what,
+                             last_beat_edge - passed));
+    check_count++;
+    if (decision_edge > passed + PASS_END_EDGES)
+      report_error($sformatf("%s with STOP_ON_PASS: decision pulsed %0d clk edges after its handshake", what,
+                             decision_edge - passed));
+    wait_window_end(20000);
+    check_window(REASON_PASS, 1'b0, 1'b0);
+    check_irq_status(what, 1'b0);
+  endtask
+
+  task automatic test_verdict_pair_stop();
+    reset_both();
+    wait_core_idle();
+    pass_stops_input(1'b0);
+    pass_stops_input(1'b1);
+
+    // pass completing the window
+    for (int at_irq = 1; at_irq >= 0; at_irq--) begin
+      verdict_pair_at_end(32'h0000_1302, 1'b0, 1'b1, 1'b0, at_irq[0], REASON_PASS);
+      verdict_pair_at_end(32'h0000_1302, 1'b0, 1'b1, 1'b1, at_irq[0], REASON_PASS);
+    end
+  endtask
+
+  // last candidate ending late
+  task automatic malformed_last_end(input int end_beat);
+    int end_position;
+    int ended;
+    int after;
+    string streaming;
+    decoder_defaults();
+    flush_beats();
+    push_candidate(WINDOW_LATE_FIRST, 0, 1, CANDIDATE_BEATS, CANDIDATE_BEATS);
+    push_candidate(WINDOW_LATE_FIRST, 1, 1, end_beat, end_beat);
+    end_position = queue_tail;
+    push_candidate(WINDOW_LATE_FIRST, 1, 1, 40, 0);
+    start_own_window(WINDOW_LATE_FIRST, window_field(WINDOW_LATE_FIRST, FIELD_SEARCH), 2, 0, 1);
+
+    // the bench counts one candidate more, since it would take the beat allowed after a malformed end
+    // for a stray one
+    window_candidates = 3;
+    wait (candidate_ends == 2);
+    ended = edge_count;
+    streaming = "before";
+    if (streams_seen > 0 || stream_word > 0)
+      streaming = "after the start of";
+    wait_window_end(20000);
+    after = queue_head - end_position;
+    $display("last candidate ending at beat %0d, %s stream 0: %0d beats accepted after its end", end_beat,
+             streaming, after);
+    check_count++;
+    if (after > 1)
+      report_error($sformatf("%0d beats accepted after a last candidate that ended malformed at beat %0d, the last %0d clk edges after its end",
+                             after, end_beat, last_beat_edge - ended));
+    check_window(REASON_DONE, 1'b0, 1'b0);
+    check_register("COUNTS after a malformed last candidate", ADDRESS_COUNTS,
+                   {8'(verdicts_unasked), 8'(streams_seen), 8'd1, 8'(detected_seen)});
+    check_irq_status($sformatf("last candidate ending at beat %0d", end_beat), 1'b1);
+  endtask
+
+  task automatic test_malformed_last();
+    int end_beats [8] = '{289, 290, 291, 292, 296, 320, 360, 400};
+    reset_both();
+    wait_core_idle();
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0);
+    foreach (end_beats[k])
+      malformed_last_end(end_beats[k]);
+  endtask
 
 endmodule

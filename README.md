@@ -268,23 +268,21 @@ worst setup path.
 
 ## Thread plan
 
-`make signoff` builds and signs off all three configurations on one machine
-of 15 cores, and keeps the threads in use within that:
+`make signoff` builds and signs off both configurations on one machine of 15
+cores, and keeps the threads in use within that:
 
 | Part | Threads | Beside |
 | --- | --- | --- |
-| release 1.3 stages to GDS | 8 (`NUM_CORES`) | compact stages |
-| compact derivative's stages, views, sign-off and checks | 6 (`COMPACT_CORES`) | everything else |
-| release 1.3 views, sign-off and checks | 4 (`POST_CORES`) | the ECO and the compact flow |
-| release 1.4 ECO stage, views, sign-off and checks | 4 (`ECO_CORES`) | release 1.3's views and the compact flow |
+| release outline's stages, views, sign-off and checks | 8 (`NUM_CORES`) | the compact part |
+| compact derivative's stages, views, sign-off and checks | 6 (`COMPACT_CORES`) | the release part |
 | each `signoff run` | up to 4 | inside its part's share |
 
-The fan-outs (four timing models, eight recovery reports) run one thread a
-process and at most as many processes as their part has threads. Every
-stage runs at a fixed thread count, so a release build repeats a
-development build of the same commit. The compact part writes its log to
-`build/logs/compact_signoff.log`, and the ECO's to
-`build/logs/eco_signoff.log`.
+The fan-outs (four timing models, eight recovery reports) run at most as
+many threads as their part has: two threads a process and four processes at
+a time in the release part, one thread a process and six at a time in the
+compact part. Every stage runs at a fixed thread count, so a release build
+repeats a development build of the same commit. The compact part writes its
+log to `build/logs/compact_signoff.log`.
 
 ## Layout of the repository
 
@@ -298,11 +296,12 @@ development build of the same commit. The compact part writes its log to
 | tests/clock_gates/ | clock-gate monitor beside the sign-off benches |
 | tests/scan_shift/ | Icarus shift of a pattern through every chain of the hand-off netlist, with the kit's cell models |
 | tests/bad_inputs/ | each own check run on a broken copy of its input |
-| eco/ | the release 1.4 patch of RTL, model, bench and design description, the script that applies it to a copy, and the run of the new tests on the release 1.3 RTL |
+| tests/port_faults/ | the bench runs of the port repairs on the RTL before them, which they must fail |
+| eco/ | the CRC-fail patch of RTL, model, bench and design description, the script that applies it to a copy under build/eco, and the run of its new tests on the unpatched RTL |
 | constraints/ | SDC by mode: func, shift, and the merged flow SDC |
 | flow/ | ORFS synthesis settings and wrapper, the OpenROAD stages, and the plan files of the release and the compact outline in flow/plans |
 | scripts/ | floorplan, target and clock checks, view read-back, timing-model comparison and its tables, leakage and slack reports, layout picture, probes quoted in runs/ |
-| signoff/ | sign-off configurations of release 1.3, of the ECO and of the compact derivative, their shared part, locked limits and open items |
+| signoff/ | sign-off configurations of the release outline and of the compact derivative, their shared part, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
 
@@ -311,24 +310,25 @@ development build of the same commit. The compact part writes its log to
 The flow needs Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with
 its ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3, jq, patch
 and `signoff`, the project's sign-off command. Only a SIGNOFF PASS from
-`signoff run signoff/ssbs.toml` signs release 1.3 off, and from
-`signoff run signoff/ssbs_eco.toml` release 1.4, and from `signoff run
-signoff/ssbs_compact.toml` the compact derivative of release 1.5.
+`signoff run signoff/ssbs.toml` signs the release outline off, and from
+`signoff run signoff/ssbs_compact.toml` the compact derivative.
 
 ## Use
 
-    make check         # the test command: sign-off function checks, model self-check,
-                       # four-state and clock-gate checks, flow through global placement,
-                       # early sign-off, the floorplan and scan check, the patched design
-                       # and bench of the ECO, the new tests on the release 1.3 RTL, and
-                       # the compact derivative's flow to placement with its floorplan check
-    make signoff       # every stage to GDS, the ECO and the compact derivative, the
-                       # hand-off views, sign-off runs and own checks of all three
+    make check         # the test command: sign-off function checks of the patched design,
+                       # the port-repair runs on the RTL before the repairs, model
+                       # self-check, four-state and clock-gate checks, flow through global
+                       # placement, early sign-off, the floorplan and scan check, the CRC-fail
+                       # tests on the unpatched RTL, and the compact derivative's flow to
+                       # placement with its floorplan check
+    make signoff       # every stage to GDS of both outlines, the hand-off views, sign-off
+                       # runs and own checks of both
     make CONFIG=compact final    # the compact derivative's stages in build/ssbs_compact
     make compact-signoff         # its views, sign-off run and own checks
+    make eco-source    # the patched RTL, model, bench and vectors in build/eco
     make detail        # synthesis through detailed placement and repair
     make early         # signoff --early on the placed database
-    make final         # clock tree, routing, ECO, fill and GDS
+    make final         # clock tree, routing, timing ECO, leakage recovery, fill and GDS
     make views         # GDS, LEF, netlists, SPEF, SDC, scan DEF, func and shift Liberty
                        # at SS and FF, read back, every model arc against the block
     make targets       # placed cells, SLVT share, accumulator file, port registers
@@ -338,9 +338,7 @@ signoff/ssbs_compact.toml` the compact derivative of release 1.5.
     make check-scan-shift    # a pattern through every chain of the hand-off netlist
     make check-bad-inputs    # each own check on a broken copy of its input
     make untimed-report      # swapped cells on no timed path, by the net they serve
-    make eco-stage           # the release 1.4 ECO on build/ssbs/recover.odb, in build/ssbs_eco
-    make eco-views           # the ECO's GDS and hand-off views in build/ssbs_eco/views
-    make eco-bad-inputs      # the ECO's own checks on broken copies of their inputs
+    make check-port-faults   # the port-repair runs fail on the RTL before the repairs
 
 `build/` holds every result and is rebuilt from committed files. A stage is
 redone when the content of its inputs changes. `make signoff
