@@ -400,6 +400,24 @@ two-flop synchronizers, with data held static under a four-phase handshake
 two clocks are bounded to one core period and have no hold check in the
 functional mode, so the chip may take the clocks from unrelated sources.
 
+In the functional mode the crossings support any ``clk`` up to 1.2288 GHz and
+``pclk`` up to 250 MHz for which ``clk`` runs more than three and less than
+sixteen times as fast as ``pclk``, against 4.9 times at the rated clocks. With
+``clk`` at 1.2288 GHz, ``pclk`` may thus run above 76.8 MHz, and with ``pclk``
+at 250 MHz, ``clk`` above 750 MHz. A two-flop synchronizer passes a change
+within three cycles of its destination clock, a crossing path of up to 813.8 ps
+included. The lower limit lets the core see an APB reset before the
+configuration registers take their reset values, one ``pclk`` cycle after the
+synchronized reset, so that the core never takes a START with a configuration
+that the reset is changing. The upper limit lets the APB side see a core reset
+of the minimum 16 ``clk`` cycles. A record that waits for the one before it
+needs three synchronizer passes into ``pclk`` and two into ``clk``, each
+followed by one cycle of handshake logic. It is therefore visible to a read at
+most 12 ``pclk`` cycles plus 8 ``clk`` cycles after its event in the core,
+which is 13.6 ``pclk`` cycles at the rated clocks and stays within the 16
+``pclk`` cycles of "Llanfyllin-SSBS interface", section "Registers", over the
+whole range.
+
 The RE input, the decoder interface and the status outputs belong to
 ``clk``, with no crossing inside the block, so the FFT and the decoder must
 run on ``clk``. A consumer of the status outputs in another clock must

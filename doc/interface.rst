@@ -226,7 +226,8 @@ Acceptance:
   the sequence start states for ``CELL_ID`` are loaded, while the core is in
   reset, while both RE buffer halves are taken at the first beat of a
   candidate, and while the previous candidate's decision or estimate copy is
-  still in progress at its first beat.
+  still in progress at its first beat. It also falls inside a candidate in
+  the two cases given below.
 - After START, beats are accepted and discarded until a beat with
   ``s_axis_re_tuser[5]`` high arrives. That beat is beat 1 of the window's
   first candidate. Later beats ignore ``s_axis_re_tuser[5]``.
@@ -235,7 +236,25 @@ Acceptance:
   ``s_axis_re_tlast``. Either is malformed: it is counted in
   ``COUNTS.MALFORMED`` and produces no LLRs, even when its decision has
   already been announced. Every candidate end, malformed or not, counts
-  towards ``SEARCH.CANDIDATES``.
+  towards ``SEARCH.CANDIDATES``. A candidate that ends before beat 72 has no
+  decision.
+- While the next candidate cannot start, ``s_axis_re_tready`` is low in
+  every second cycle from the second cycle after the handshake of beat 287
+  until beat 288 is accepted, and in the cycle after the handshake of
+  beat 288. A beat 288 that follows beat 287 at once is accepted without a
+  wait, a later one can wait one cycle, and beat 289 after a beat 288
+  without ``s_axis_re_tlast`` waits one cycle. While the FFT pauses ahead of
+  beat 288, the input timer therefore counts every other cycle.
+- The ingest sees the end of a candidate only in its port register, one
+  cycle after the handshake of the end beat. After a malformed end, a beat
+  that follows at once is therefore accepted before the end is seen, as
+  beat 1 of the next candidate. ``s_axis_re_tready`` is then low at least
+  in the second to fourth cycles after the handshake of that beat, and a
+  hold for the next candidate (both halves taken, or the previous decision
+  or estimate copy in progress) starts at its beat 2 instead of its first
+  beat. When the malformed end is on beat 72 or 73 and only the decision and
+  estimate copy of the candidate that ended hold the next one, the hold
+  starts at its beat 3.
 - The window accepts no beat after its last candidate end, except that
   one more beat can be accepted and discarded when that end is malformed.
 
@@ -271,13 +290,15 @@ in ``COUNTS.UNASKED`` and otherwise ignored. The count is cleared at START
 and by a core reset, so a late verdict of an earlier window never matches.
 
 ``crc_ready`` is high only when the core can hold the verdict's record: it
-falls after each accepted verdict until the record has crossed to
-``pclk``. ``crc_ready`` is low while the core is in reset.
+falls in the second cycle after each accepted verdict, so one more verdict
+can be accepted in the cycle after it, and stays low until the record has
+crossed to ``pclk``. ``crc_ready`` is low while the core is in reset.
 
 While the count is above zero, the verdict timer counts ``clk`` cycles. It
-restarts at each recorded verdict. When it reaches ``VERDICT_TIMEOUT`` (not
-zero), every unanswered stream is counted in ``VERDICTS.MISSING`` and the
-count is cleared. A recorded pass sets ``IRQ_STATUS.CRC_PASS`` and ends the
+starts from zero when the count becomes non-zero and restarts at each
+recorded verdict. When it reaches ``VERDICT_TIMEOUT`` (not zero), every
+unanswered stream is counted in ``VERDICTS.MISSING`` and the count is
+cleared. A recorded pass sets ``IRQ_STATUS.CRC_PASS`` and ends the
 window when ``SEARCH.STOP_ON_PASS`` is set. A recorded fail sets
 ``IRQ_STATUS.CRC_FAIL`` (release 1.4).
 
@@ -286,14 +307,17 @@ Window
 
 A window starts with a write of 1 to ``CONTROL.START`` and runs with the
 configuration sampled then. START clears the counters, the results table,
-the count of unanswered streams and every QCL entry's valid bit, and loads
-the sequence start states for ``CELL_ID``. The window ends, with the
-reason in ``WINDOW.REASON``, when the first of these holds:
+the count of unanswered streams, the input timer and every QCL entry's valid
+bit, and loads the sequence start states for ``CELL_ID``. The window ends,
+with the reason in ``WINDOW.REASON``, when the first of these holds:
 
-1. ``SEARCH.CANDIDATES`` candidates have ended, every occasion has been
-   combined and streamed, and no stream is unanswered (reason DONE);
+1. ``SEARCH.CANDIDATES`` candidates have ended, every decision has been
+   made, every occasion has been combined and streamed, and no stream is
+   unanswered (reason DONE);
 2. a recorded pass with ``SEARCH.STOP_ON_PASS`` set (reason PASS);
 3. the input timer reaches ``INPUT_TIMEOUT`` (not zero) (reason INPUT_TIMEOUT).
+
+When conditions 1 and 2 hold in one cycle, the reason is PASS.
 
 The input timer counts ``clk`` cycles in which ``s_axis_re_tready`` is high
 and ``s_axis_re_tvalid`` is low, and restarts at every accepted beat. At an
@@ -301,9 +325,25 @@ end by PASS or INPUT_TIMEOUT, a stream in progress finishes with its last
 beat, no new stream starts, and candidates not yet streamed are discarded.
 A candidate cut off by such an end is not counted in MALFORMED, is counted
 in DETECTED only if its decision came before the end, and a decision that falls after the end is neither recorded nor
-pulsed on ``status_decision``. PASS_ENTRY and PASS_TAG hold the latest
-recorded pass.
-``status_busy`` and ``STATUS.BUSY`` fall when the window has ended.
+pulsed on ``status_decision``. An end by PASS takes effect at the third
+``clk`` edge after the handshake of its verdict. Beats accepted, candidate
+ends counted in MALFORMED and streams started before that edge belong to the
+window, and beats accepted at that edge and the next are discarded.
+PASS_ENTRY and PASS_TAG hold the latest recorded pass.
+
+``status_busy`` falls when the record of the window's end has crossed to
+``pclk``, at most 16 ``pclk`` cycles after the core takes the end into a
+record. The core does so 4 ``clk`` cycles after the DONE condition holds,
+which is 5 cycles after the handshake of a verdict that completes it. At an
+end by PASS or INPUT_TIMEOUT it does so 4 cycles after the last of these:
+the end takes effect, the occasion in the equalizer has finished, and the
+stream in progress has sent its last beat, which counts from the cycle after
+the handshake of that beat. At such an end ``status_busy`` therefore falls
+only after the stream in progress and the occasion in the equalizer have
+finished. ``STATUS.BUSY`` is ``status_busy`` passed through a two-flop
+synchronizer and is also set while a START waits and while the core is in
+reset, so at a window's end it falls two ``pclk`` edges after
+``status_busy``.
 
 Registers
 ---------
@@ -311,10 +351,11 @@ Registers
 The APB slave decodes ``apb_paddr[11:2]``. Every access ends in one
 ``pclk`` cycle after the setup phase (``apb_pready`` high in the access
 phase), except a START, which keeps ``apb_pready`` low until the core has
-taken the start. Writes honour ``apb_pstrb``. Reads return 0 in
-unimplemented bits. An access to an address not listed, a write to a
-read-only register, a configuration write while ``STATUS.BUSY`` is set, and
-a START while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set end with
+taken the start. Writes honour ``apb_pstrb``, and the range checks of
+CELL_ID and SEARCH.CANDIDATES apply to the value after the strobes. Reads
+return 0 in unimplemented bits. An access to an address not listed, a write
+to a read-only register, a configuration write while ``STATUS.BUSY`` is set,
+and a START while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set end with
 ``apb_pslverr`` high and change nothing.
 
 .. list-table::
@@ -392,7 +433,10 @@ a START while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is set end with
      - COUNTS
      - RO
      - 0
-     - [7:0] DETECTED, [15:8] MALFORMED, [23:16] STREAMS, [31:24] UNASKED
+     - [7:0] DETECTED, [15:8] MALFORMED, [23:16] STREAMS, [31:24] UNASKED.
+       DETECTED counts decisions that found a candidate, whether or not the
+       candidate later ends malformed. STREAMS counts streams at the
+       handshake of their last beat.
    * - 0x048
      - VERDICTS
      - RO
@@ -412,23 +456,30 @@ RESULT[k] is the k-th decision of the window in decision order, with the
 candidate index formed as in the specification.
 
 ``IRQ_STATUS`` bits are set by events: DECISION at each decision,
-WINDOW_DONE at every window end, CRC_PASS at each recorded pass, CRC_FAIL at
-each recorded fail, and ERROR at an INPUT_TIMEOUT end, a malformed candidate
-and a verdict timeout. A recorded fail is a verdict that ``VERDICTS.FAILS``
-counts. A missing or unasked verdict sets neither CRC_PASS nor CRC_FAIL.
+WINDOW_DONE at every end of a window that the core completes, CRC_PASS at
+each recorded pass, CRC_FAIL at each recorded fail, and ERROR at an
+INPUT_TIMEOUT end, a malformed candidate and a verdict timeout. A recorded
+fail is a verdict that ``VERDICTS.FAILS`` counts. A missing or unasked
+verdict sets neither CRC_PASS nor CRC_FAIL.
 When an event and a write of 1 to the same bit fall in one ``pclk`` cycle,
 the bit stays set. ``irq`` is the OR of the ``IRQ_STATUS`` bits, each masked
 by its bit in ``IRQ_ENABLE``, and is registered in ``pclk``.
 
-CRC_FAIL and its enable exist from release 1.4, which adds them to the
-release 1.3 layout as a functional ECO. In release 1.3, bit 4 of both
+CRC_FAIL and its enable exist from release 1.4. In release 1.3, bit 4 of both
 registers reads 0 and ignores writes, and firmware learns of a failed
 decode only from ``VERDICTS.FAILS``.
 
 Results, counters and events reach the registers as records that cross from
 ``clk`` to ``pclk`` one at a time. A record is visible to a read at most 16
 ``pclk`` cycles after the core event, and the ``pclk`` side applies records
-in the order of their events. The core takes a START only when no record is
+in the order of their events. The core takes an event into the pending
+record 2 ``clk`` cycles after the handshake of a stream's last beat or of a
+beat with a malformed ``s_axis_re_tlast``, 3 cycles after the handshake of a
+verdict, and for a decision at the edge that raises ``status_decision``, 18
+cycles after the handshake of the candidate's beat 72. A malformed end on
+one of the first two beats after another malformed end can be taken later,
+because those beats can wait in the ingest until their candidate starts.
+The core takes a START only when no record is
 waiting or crossing and no accepted verdict is still to be judged, and ``STATUS.BUSY`` falls only after the record of the
 window's end has been applied, so every record of a window lands before the
 next START ends.
@@ -473,11 +524,25 @@ Where requests meet
    * - Verdict and the end of a stream in one cycle
      - The verdict is matched against the streams unanswered before the
        cycle.
+   * - Verdict and the verdict timeout in one cycle
+     - A verdict for the oldest unanswered stream that is accepted in the
+       cycle in which the verdict timer reaches ``VERDICT_TIMEOUT`` is
+       recorded. The timer then restarts, and a later timeout counts only
+       the streams still unanswered. The verdict for the stream that made
+       the count non-zero is therefore still recorded when it is accepted
+       ``VERDICT_TIMEOUT`` + 1 cycles after the handshake of that stream's
+       last beat, and is unasked when accepted one cycle later.
+   * - End of a stream and the verdict timeout in one cycle
+     - A stream whose last beat is taken in the cycle in which the verdict
+       timer reaches ``VERDICT_TIMEOUT`` stays unanswered and is not counted
+       missing, and the timer starts from zero for it.
    * - Verdict and START
      - A verdict accepted at the port before the core takes the START is
        judged and recorded in the old window, and the START waits for it.
        A verdict accepted in the cycle in which the core takes the START
-       is judged after the count is cleared, so it is unasked.
+       is judged after the count is cleared, so it is unasked. Verdicts
+       that the decoder offers while a START waits are accepted first, and
+       each delays the START by up to one record crossing.
    * - Decision of a candidate and its later malformed end
      - The decision, its record and ``status_decision`` stand; the
        candidate produces no LLRs.
@@ -490,9 +555,12 @@ Each domain has its own reset and sees the other's through a synchronizer.
 A core reset (``rst_n`` low) alone ends any window at once, cuts a stream in
 progress without ``m_axis_llr_tlast``, clears every QCL entry's valid bit, the
 count of unanswered streams and the stream tag, and drops records not yet
-crossed. From the third or fourth ``clk`` edge after ``rst_n`` falls until the core
-leaves reset, ``s_axis_re_tready``, ``m_axis_llr_tvalid``, ``crc_ready`` and
-every ``status_*`` output are low. The APB side sets ``STATUS.CORE_RESET``,
+crossed. A window ended by a core reset gets no record, so WINDOW_DONE is
+not set and ``WINDOW.REASON`` keeps its value. Software sees the reset in
+``STATUS.CORE_RESET`` while it lasts. From the third or fourth ``clk`` edge
+after ``rst_n`` falls until the core leaves reset, ``s_axis_re_tready``,
+``m_axis_llr_tvalid``, ``crc_ready`` and every ``status_*`` output are low.
+The APB side sets ``STATUS.CORE_RESET``,
 clears ``STATUS.BUSY`` once the core is out of reset and idle, ends a START
 waiting for the core with an error, and keeps its configuration, results,
 counters, ``IRQ_STATUS`` and ``IRQ_ENABLE``.
