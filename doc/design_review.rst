@@ -86,9 +86,12 @@ sign-off run that covers the finding.
        or one is recorded twice.
      - medium
      - Every record crosses by request and acknowledge. The next record and
-       ``crc_ready`` wait for the acknowledge.
+       ``crc_ready`` wait for the acknowledge. A verdict accepted in the
+       cycle after another takes effect in the core in the next cycle, like
+       one taken alone, and joins the pending record.
      - ``test=decoder`` (verdicts in consecutive cycles, every record and
-       interrupt checked on the APB side)
+       interrupt checked on the APB side), ``test=verdict_pairs``,
+       ``test=verdict_pair_order``, ``test=verdict_pair_stop``
    * - DR7
      - At 6 segments symbol 2 has one-beat runs, so 16 write cycles fall
        due in 12 beats. Reading one hypothesis per cycle gives a 29-cycle
@@ -201,6 +204,57 @@ sign-off run that covers the finding.
      - ``test=resets`` (core resets swept across a decision's record
        handshake), clock-domain
        crossing check in the sign-off run
+
+Port faults of the release 1.3 RTL
+----------------------------------
+
+These faults passed the plan's review and the bench up to release 1.4. Each
+is repaired in the RTL of both outlines, and each test below fails on the
+RTL before the repair (``make check-port-faults``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PF1
+     - A START waits in the core behind 20 unasked verdicts, and ``presetn``
+       falls. The APB side resets the request and the configuration while
+       the core still sees the request, so the core can take the START on
+       the reset values: a window with CELL_ID 0, 20 candidates and no input
+       timeout, which never ends without beats.
+     - high
+     - The core takes no START while the synchronized APB reset is high.
+       It arrives in the core at least two ``clk`` cycles before the
+       configuration changes, so a START is either taken on the written
+       configuration or dropped with the reset.
+     - ``test=apb_reset_start``, ``test=apb_reset_start_late`` (resets
+       swept over 90 ``pclk`` cycles at two clock phases)
+   * - PF2
+     - Two verdicts are accepted in consecutive cycles. The second waits in
+       the LLR output until the first one's record has crossed, while later
+       events and the window's end are recorded ahead of it. At WINDOW_DONE
+       the pass fields and counters are stale, and a pass with STOP_ON_PASS
+       stops the input up to 48 cycles late.
+     - high
+     - Every judged verdict takes effect in the next cycle, whatever
+       records wait. A DONE end that meets a recorded pass with
+       STOP_ON_PASS gives PASS.
+     - ``test=verdict_pairs``, ``test=verdict_pair_order``,
+       ``test=verdict_pair_stop``
+   * - PF3
+     - The last candidate ends malformed after beat 288. The beat after its
+       end is accepted before the end is seen and waits as a first beat
+       that cannot start, and the free skid-buffer slot raises
+       ``s_axis_re_tready`` for a second beat.
+     - low
+     - ``s_axis_re_tready`` stays low while a first beat waits that cannot
+       start.
+     - ``test=malformed_last``
 
 Mutants without an effect at the ports
 --------------------------------------

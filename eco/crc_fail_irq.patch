@@ -234,7 +234,7 @@ index fc922ae..f238685 100644
    end
  
 diff --git a/tb/ssbs_tb.sv b/tb/ssbs_tb.sv
-index f21ff80..4b220b7 100644
+index a56d65e..7666fe5 100644
 --- a/tb/ssbs_tb.sv
 +++ b/tb/ssbs_tb.sv
 @@ -28,6 +28,7 @@ module ssbs_tb;
@@ -904,7 +904,7 @@ index f21ff80..4b220b7 100644
 +    crc_fail_reset_sweep();
 +  endtask
 +
-   // watchdog, about three times the longest run
+   // watchdog, about twice the longest run
    initial begin
      #(80.0 * 1000.0);
 @@ -2018,6 +2482,9 @@ module ssbs_tb;

@@ -1988,7 +1988,7 @@ module ssbs_tb;
     verdict_at_start();
   endtask
 
-  // watchdog, about three times the longest run
+  // watchdog, about twice the longest run
   initial begin
     #(80.0 * 1000.0);
     fatal("watchdog: run not finished after 80 us");
