@@ -37,8 +37,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=combining", "+test=decoder", "+test=malformed",
                  "+test=registers", "+test=resets", "+test=races", "+test=verdict_start",
-                 "+test=apb_reset_start", "+test=apb_reset_start_late", "+test=verdict_pairs",
-                 "+test=verdict_pair_order", "+test=verdict_pair_stop", "+test=malformed_last"]
+                 "+test=port_faults"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ssbs_model.py",

@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 125936f..2c51d69 100644
+index 323d5b5..a634729 100644
 --- a/design.json
 +++ b/design.json
-@@ -38,7 +38,8 @@
+@@ -37,7 +37,8 @@
+     "seconds": 40,
      "plusargs": ["+test=workload", "+test=combining", "+test=decoder", "+test=malformed",
                   "+test=registers", "+test=resets", "+test=races", "+test=verdict_start",
-                  "+test=apb_reset_start", "+test=apb_reset_start_late", "+test=verdict_pairs",
--                 "+test=verdict_pair_order", "+test=verdict_pair_stop", "+test=malformed_last"]
-+                 "+test=verdict_pair_order", "+test=verdict_pair_stop", "+test=malformed_last",
+-                 "+test=port_faults"]
++                 "+test=port_faults",
 +                 "+test=crc_fail", "+test=crc_resets", "+test=crc_reset_sweep"]
    },
    "spec": "doc/specification.rst",
@@ -234,7 +234,7 @@ index fc922ae..f238685 100644
    end
  
 diff --git a/tb/ssbs_tb.sv b/tb/ssbs_tb.sv
-index a56d65e..7666fe5 100644
+index 2b3467f..284b597 100644
 --- a/tb/ssbs_tb.sv
 +++ b/tb/ssbs_tb.sv
 @@ -28,6 +28,7 @@ module ssbs_tb;
@@ -285,7 +285,7 @@ index a56d65e..7666fe5 100644
    int  timeout_events = 0;
    int  last_timeout_edge = -1000;
    int  last_verdict_edge = -1000;
-@@ -421,6 +434,7 @@ module ssbs_tb;
+@@ -422,6 +435,7 @@ module ssbs_tb;
      verdicts_fail = 0;
      verdicts_unasked = 0;
      verdicts_missing = 0;
@@ -293,7 +293,7 @@ index a56d65e..7666fe5 100644
      timeout_events = 0;
      beats_discarded = 0;
      idle_cycles = 0;
-@@ -484,6 +498,8 @@ module ssbs_tb;
+@@ -485,6 +499,8 @@ module ssbs_tb;
      if ((edge_count - last_stream_end_edge < 2 && tag == stream_tag - 5'd1) || edge_count - last_timeout_edge < 8)
        report_error("bench scenario puts a verdict too close to a stream end or a verdict timeout");
      if (unanswered_count > 0 && unanswered_tag[unanswered_head % 64] == tag) begin
@@ -302,7 +302,7 @@ index a56d65e..7666fe5 100644
        if (crc_data[0]) begin
          verdicts_pass++;
          pass_entry = unanswered_entry[unanswered_head % 64];
-@@ -548,6 +564,7 @@ module ssbs_tb;
+@@ -549,6 +565,7 @@ module ssbs_tb;
        report_error("bench scenario puts a stream end too close to a verdict timeout");
      unanswered_tag[(unanswered_head + unanswered_count) % 64] = stream_tag;
      unanswered_entry[(unanswered_head + unanswered_count) % 64] = info[2:0];
@@ -310,7 +310,7 @@ index a56d65e..7666fe5 100644
      unanswered_count++;
  
      pass = (pass_policy == PASS_MODEL) ? info[8] : 1'b0;
-@@ -999,10 +1016,11 @@ module ssbs_tb;
+@@ -1006,10 +1023,11 @@ module ssbs_tb;
    task automatic check_window_step(input int reason, input bit full, input bit check_irq);
      logic [31:0] value;
      logic [31:0] expected;
@@ -324,7 +324,7 @@ index a56d65e..7666fe5 100644
      window = current_window;
      decisions = decisions_seen;
      $display("window %0d: decisions %0d, streams %0d, pass %0d, fail %0d, unasked %0d, missing %0d, discarded beats %0d, idle input %0d (longest %0d)",
-@@ -1030,9 +1048,16 @@ module ssbs_tb;
+@@ -1037,9 +1055,16 @@ module ssbs_tb;
      expect_equal($sformatf("window %0d COUNTS.STREAMS", window), value[23:16], streams_seen);
      expect_equal($sformatf("window %0d COUNTS.UNASKED", window), value[31:24],
                   verdicts_unasked > 255 ? 255 : verdicts_unasked);
@@ -342,7 +342,7 @@ index a56d65e..7666fe5 100644
      for (int k = 0; k < 20; k++) begin
        read_register(ADDRESS_RESULT + 12'(4 * k), value);
        expected = k < decisions ? decision_memory[window_field(window, FIELD_FIRST_DECISION) + k] : 32'b0;
-@@ -1041,19 +1066,21 @@ module ssbs_tb;
+@@ -1048,19 +1073,21 @@ module ssbs_tb;
      if (!check_irq)
        return;
      read_register(ADDRESS_IRQ_ENABLE, value);
@@ -366,7 +366,7 @@ index a56d65e..7666fe5 100644
      check_register("IRQ_STATUS after clearing", ADDRESS_IRQ_STATUS, 32'h0);
      pclk_cycles(2);
      expect_equal("irq after clearing", irq, 1'b0);
-@@ -1125,12 +1152,15 @@ module ssbs_tb;
+@@ -1132,12 +1159,15 @@ module ssbs_tb;
    endtask
  
    task automatic load_cases();
@@ -388,7 +388,7 @@ index a56d65e..7666fe5 100644
      if (window_memory[WINDOW_WORDS * WINDOW_VERDICT_AT_START + FIELD_CELL_ID] !== 32'd324)
        fatal("case files do not match this bench");
    endtask
-@@ -1392,7 +1422,7 @@ module ssbs_tb;
+@@ -1399,7 +1429,7 @@ module ssbs_tb;
      write_register(ADDRESS_INPUT_TIMEOUT, 32'hFEDC_BA98);
      check_register("INPUT_TIMEOUT", ADDRESS_INPUT_TIMEOUT, 32'h00DC_BA98);
      write_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -397,7 +397,7 @@ index a56d65e..7666fe5 100644
  
      // read-only and unmapped addresses
      write_expect_error(ADDRESS_ID, 32'h0);
-@@ -1442,19 +1472,19 @@ module ssbs_tb;
+@@ -1449,19 +1479,19 @@ module ssbs_tb;
      wait_window_end(30000);
      check_window(REASON_DONE, 1'b1, 1'b0);
      read_register(ADDRESS_IRQ_STATUS, value);
@@ -421,7 +421,7 @@ index a56d65e..7666fe5 100644
      write_register(ADDRESS_IRQ_STATUS, 32'h1);
      pclk_cycles(2);
      expect_equal("irq after clearing DECISION", irq, 1'b0);
-@@ -1640,7 +1670,7 @@ module ssbs_tb;
+@@ -1647,7 +1677,7 @@ module ssbs_tb;
      wait_core_idle();
      read_register(ADDRESS_IRQ_STATUS, value);
      expect_equal("CRC_PASS after the stale verdict", value[2], 1'b0);
@@ -430,7 +430,7 @@ index a56d65e..7666fe5 100644
  
      // the first window after the reset starts from fresh entries and tag 0
      decoder_defaults();
-@@ -1689,7 +1719,7 @@ module ssbs_tb;
+@@ -1696,7 +1726,7 @@ module ssbs_tb;
              records_before++;
          end
        end
@@ -439,7 +439,7 @@ index a56d65e..7666fe5 100644
      end
      check_count++;
      if (records_after == 0 || records_before == 0)
-@@ -1753,7 +1783,7 @@ module ssbs_tb;
+@@ -1760,7 +1790,7 @@ module ssbs_tb;
      same_cycle = 0;
      cycle_before = 0;
      write_register(ADDRESS_IRQ_ENABLE, IRQ_DECISION);
@@ -448,7 +448,7 @@ index a56d65e..7666fe5 100644
      decoder_defaults();
      start_window(WINDOW_NEAR_EIGHT);
      for (int trial = 0; trial < window_field(WINDOW_NEAR_EIGHT, FIELD_DECISIONS); trial++) begin
-@@ -1794,7 +1824,7 @@ module ssbs_tb;
+@@ -1801,7 +1831,7 @@ module ssbs_tb;
      end
      wait_window_end(20000);
      check_window(REASON_DONE, 1'b1, 1'b0);
@@ -457,7 +457,7 @@ index a56d65e..7666fe5 100644
      $display("clearing sweep: %0d writes in the event's pclk cycle, %0d in the cycle before", same_cycle,
               cycle_before);
      check_count++;
-@@ -1844,7 +1874,7 @@ module ssbs_tb;
+@@ -1851,7 +1881,7 @@ module ssbs_tb;
          report_error("START attempts did not run from BUSY into the next window");
        read_register(ADDRESS_IRQ_STATUS, value);
        expect_equal("WINDOW_DONE of the last window once the next START has ended", value[1], 1'b1);
@@ -466,7 +466,7 @@ index a56d65e..7666fe5 100644
      end
      wait_window_end(20000);
      check_window(REASON_DONE, 1'b1, 1'b1);
-@@ -1988,6 +2018,440 @@ module ssbs_tb;
+@@ -1995,6 +2025,440 @@ module ssbs_tb;
      verdict_at_start();
    endtask
  
@@ -906,8 +906,8 @@ index a56d65e..7666fe5 100644
 +
    // watchdog, about twice the longest run
    initial begin
-     #(80.0 * 1000.0);
-@@ -2018,6 +2482,9 @@ module ssbs_tb;
+     #(150.0 * 1000.0);
+@@ -2026,6 +2490,9 @@ module ssbs_tb;
        "verdict_pair_order":   test_verdict_pair_order();
        "verdict_pair_stop":    test_verdict_pair_stop();
        "malformed_last":       test_malformed_last();

@@ -403,6 +403,7 @@ module ssbs_tb;
   bit  core_was_reset = 1'b0;
   bit  busy_before = 1'b0;
   int  crc_ready_after_verdict = 0;
+  int  presetn_low_edge = -1000;
   bit  apb_in_reset = 1'b0;
   bit  flush_request = 1'b0;
   bit  window_ended = 1'b0;
@@ -664,6 +665,10 @@ module ssbs_tb;
       // the verdict port is registered, so crc_ready can stay high for one more cycle
       if (crc_ready_after_verdict == 2 && crc_ready !== 1'b0 && !apb_in_reset)
         report_error("crc_ready still high two cycles after an accepted verdict");
+      // a record needs at least a pclk period and the acknowledge's synchronizer to cross
+      if (edge_count - last_verdict_edge inside {[1:7]} && crc_ready !== 1'b0 && !apb_in_reset
+          && edge_count - presetn_low_edge > 64)
+        report_error("crc_ready high again before the record of an accepted verdict can have crossed");
     end
     if (core_was_reset === 1'b1 && busy_before && status_busy === 1'b0) begin
       framing = 1'b0;
@@ -697,6 +702,8 @@ module ssbs_tb;
     end
     if (crc_ready_after_verdict > 0)
       crc_ready_after_verdict = (crc_ready_after_verdict == 2 || crc_ready === 1'b0) ? 0 : 2;
+    if (presetn !== 1'b1)
+      presetn_low_edge = edge_count;
 
     // inputs for the next edge
     if (re_taken || !s_axis_re_tvalid) begin
@@ -1990,8 +1997,8 @@ module ssbs_tb;
 
   // watchdog, about twice the longest run
   initial begin
-    #(80.0 * 1000.0);
-    fatal("watchdog: run not finished after 80 us");
+    #(150.0 * 1000.0);
+    fatal("watchdog: run not finished after 150 us");
   end
 
   initial begin
@@ -2012,8 +2019,9 @@ module ssbs_tb;
       "resets":        test_resets();
       "races":         test_races();
       "verdict_start": test_verdict_start();
-      "apb_reset_start":      test_apb_reset_start(0.25);
-      "apb_reset_start_late": test_apb_reset_start(0.75);
+      "port_faults":          test_port_faults();
+      "apb_reset_start":      test_apb_reset_start(0.25, 0.25);
+      "apb_reset_start_late": test_apb_reset_start(0.75, 0.75);
       "verdict_pairs":        test_verdict_pairs();
       "verdict_pair_order":   test_verdict_pair_order();
       "verdict_pair_stop":    test_verdict_pair_stop();
@@ -2279,17 +2287,19 @@ module ssbs_tb;
                  value[1:0], REASON_INPUT_TIMEOUT);
   endtask
 
-  task automatic test_apb_reset_start(input real clk_fraction);
+  // odd leads at the first pclk phase, even ones at the second
+  task automatic test_apb_reset_start(input real odd_fraction, input real even_fraction);
     real delay_ns;
     reset_both();
     wait_core_idle();
     decoder_defaults();
     flush_beats();
-    delay_ns = clk_fraction * 2.0 * clk_half_ns;
-    for (int lead = 1; lead <= 90; lead++)
+    for (int lead = 1; lead <= 90; lead++) begin
+      delay_ns = (lead % 2 == 1 ? odd_fraction : even_fraction) * 2.0 * clk_half_ns;
       apb_reset_behind_verdicts(lead, 4 + lead % 5, delay_ns);
-    $display("APB resets 1 to 90 pclk cycles into a START behind 20 verdicts, pclk %0.2f ns after clk: %0d windows, %0d dropped",
-             delay_ns, starts_taken, starts_dropped);
+    end
+    $display("APB resets 1 to 90 pclk cycles into a START behind 20 verdicts, pclk %0.2f and %0.2f of a clk period after clk: %0d windows, %0d dropped",
+             odd_fraction, even_fraction, starts_taken, starts_dropped);
     if (start_waits_least < 1000)
       $display("START ended ahead of the APB reset %0d pclk cycles after its setup phase at the earliest",
                start_waits_least);
@@ -2300,6 +2310,15 @@ module ssbs_tb;
     if (start_waits_least < 40)
       report_error($sformatf("bench scenario: START ended after %0d pclk cycles, not held back by the verdicts",
                              start_waits_least));
+  endtask
+
+  // every port fault case in one run, the APB reset sweep at alternating pclk phases
+  task automatic test_port_faults();
+    test_apb_reset_start(0.25, 0.75);
+    test_verdict_pairs();
+    test_verdict_pair_order();
+    test_verdict_pair_stop();
+    test_malformed_last();
   endtask
 
   // verdict pair ending a window

@@ -11,18 +11,16 @@ out=${1%/}
 runs_file=tests/port_faults/runs.txt
 patch_file=tests/port_faults/unrepaired.patch
 
-# runs of design.json
-if [ ! -s "$runs_file" ]; then
-  echo "$runs_file is missing or empty" >&2
+# the sign-off run that holds every case, and the cases run one by one
+combined=+test=port_faults
+if [ ! -s "$runs_file" ] || ! grep -qx -- "$combined" "$runs_file"; then
+  echo "$runs_file is missing, empty or without $combined" >&2
   exit 1
 fi
-while read -r plusargs; do
-  [ -n "$plusargs" ] || continue
-  if ! jq -e --arg run "$plusargs" '.bench.plusargs | index($run) != null' design.json > /dev/null; then
-    echo "$plusargs of $runs_file is not a bench run of design.json" >&2
-    exit 1
-  fi
-done < "$runs_file"
+if ! jq -e --arg run "$combined" '.bench.plusargs | index($run) != null' design.json > /dev/null; then
+  echo "$combined is not a bench run of design.json" >&2
+  exit 1
+fi
 
 # project and unrepaired copies
 mkdir -p "$out"
