@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $run/route.odb
 flow_settings
+source [file join [file dirname [info script]] rvt.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
@@ -52,11 +53,38 @@ repair_timing -setup -sequence vt_swap -setup_margin 3 -match_cell_footprint {*}
 # hold: LVT back in for SLVT on the failing paths, kept only where setup stays met
 proc twin {master flavour} {
   set name [$master getName]
-  set other [expr {$flavour eq "L" ? [regsub {_SL$} $name _L] : [regsub {_L$} $name _SL]}]
+  switch $flavour {
+    L {set other [regsub {_SL$} $name _L]}
+    SL {set other [regsub {_L$} $name _SL]}
+    R {set other [regsub {_L$} $name _R]}
+  }
   if {$other eq $name} {
     return NULL
   }
   [ord::get_db] findMaster $other
+}
+
+# worst slack at the data and output pins of a cell
+proc cell_slack {inst {side min}} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[sta::is_clock $pin]} continue
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc hold_slack {inst} {
+  cell_slack $inst min
+}
+
+# A hold swap may not make setup at SS worse where it already misses, so one setup
+# path that the repair left short does not block every hold swap.
+proc setup_worse {before} {
+  set after [sta::worst_slack -max -corner slow]
+  expr {$after < 0 && $after < $before}
 }
 
 # setup: capturing registers to SLVT
@@ -78,8 +106,10 @@ if {$vt_only} {
     set master [$flop getMaster]
     set faster [twin $master SL]
     if {$faster eq "NULL"} continue
+    set before [hold_slack $flop]
     $flop swapMaster $faster
-    if {[sta::worst_slack -min -corner fast] < 0} {
+    set after [hold_slack $flop]
+    if {$after < 0 && $after < $before} {
       $flop swapMaster $master
     } else {
       incr registers
@@ -106,8 +136,41 @@ for {set pass 0} {$pass < 500} {incr pass} {
       break
     }
   }
-  # With no SLVT cell on the path, the capturing flop tries its twin, which has
-  # another hold time and clock pin load.
+  # With no SLVT cell on the path, its LVT cells try their RVT twins, the launching
+  # register among them. A scan input wired straight from the register before it has
+  # no other cell, and after detailed routing its capture clock can come late by more
+  # than the route stage's hold margin.
+  if {$swap eq ""} {
+    set before [[lindex $ends 0] slack]
+    set end_pin [get_full_name [[lindex $ends 0] pin]]
+    foreach pin [[[lindex $ends 0] path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set slower [twin [$inst getMaster] R]
+      if {$slower ne "NULL"} {
+        set swap $inst
+        break
+      }
+    }
+    if {$swap ne ""} {
+      dict set tried [$swap getName] 1
+      set master [$swap getMaster]
+      set setup_before [sta::worst_slack -max -corner slow]
+      $swap swapMaster [twin $master R]
+      set hold_after [[lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $end_pin]] 0] slack]
+      if {[setup_worse $setup_before] || [cell_slack $swap max] < 0 || $hold_after <= $before} {
+        $swap swapMaster $master
+      } else {
+        incr swapped
+        puts "eco: [$swap getName] to RVT for hold"
+      }
+      continue
+    }
+  }
+
+  # With no SLVT or LVT cell left to slow, the capturing flop tries its twin, which
+  # has another hold time and clock pin load.
   if {$swap eq ""} {
     set endpoint [get_full_name [[lindex $ends 0] pin]]
     set flop [sta::sta_to_db_inst [[[lindex $ends 0] pin] instance]]
@@ -116,8 +179,9 @@ for {set pass 0} {$pass < 500} {incr pass} {
     set other [twin $master [expr {[string match *_SL [$master getName]] ? "L" : "SL"}]]
     if {$other ne "NULL" && ![dict exists $tried [$flop getName]]} {
       dict set tried [$flop getName] 1
+      set setup_before [sta::worst_slack -max -corner slow]
       $flop swapMaster $other
-      if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] <= $before} {
+      if {[setup_worse $setup_before] || [sta::worst_slack -min -corner fast] <= $before} {
         $flop swapMaster $master
       } else {
         incr swapped
@@ -132,8 +196,9 @@ for {set pass 0} {$pass < 500} {incr pass} {
     set faster [twin $master SL]
     if {$faster ne "NULL" && ![dict exists $tried [$leaf getName]]} {
       dict set tried [$leaf getName] 1
+      set setup_before [sta::worst_slack -max -corner slow]
       $leaf swapMaster $faster
-      if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] <= $before} {
+      if {[setup_worse $setup_before] || [sta::worst_slack -min -corner fast] <= $before} {
         $leaf swapMaster $master
       } else {
         incr swapped
@@ -147,8 +212,9 @@ for {set pass 0} {$pass < 500} {incr pass} {
   }
   dict set tried [$swap getName] 1
   set master [$swap getMaster]
+  set setup_before [sta::worst_slack -max -corner slow]
   $swap swapMaster [twin $master L]
-  if {[sta::worst_slack -max -corner slow] < 0} {
+  if {[setup_worse $setup_before]} {
     $swap swapMaster $master
   } else {
     incr swapped

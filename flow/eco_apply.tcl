@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $run/route.odb
 flow_settings
+source [file join [file dirname [info script]] rvt.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
