@@ -743,7 +743,7 @@ twin of another flavour in the routed database without touching a wire.
      - ``BUFx2`` leakage, SS
    * - RVT
      - ``_R``
-     - leakage recovery only
+     - leakage recovery, and hold repair in the timing ECO
      - 0.14 nW
      - 1.5 nW
    * - LVT
@@ -759,7 +759,11 @@ twin of another flavour in the routed database without touching a wire.
 
 SLVT cells may make up at most 28% of the cells. RVT and LVT have no cap.
 
-Synthesis and every repair up to the ECO stage use LVT and SLVT. After the
+Synthesis and every repair up to the ECO stage use LVT and SLVT. In the ECO
+stage a hold path on which no SLVT cell is left to slow takes the RVT twins
+of its LVT cells, the launching register among them, where setup at SS does
+not get worse; a scan input wired straight from the register before it has
+no other cell to slow. After the
 ECO stage, the recovery stage exchanges cells for their twins of the next
 higher threshold voltage wherever setup slack allows. SLVT cells go to LVT
 first, because each step cuts a cell's leakage about tenfold and an SLVT

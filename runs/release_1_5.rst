@@ -1,23 +1,118 @@
-Release 1.5: the compact derivative
-===================================
+Release 1.5: port repairs, both outlines laid out anew
+=====================================================
 
-A second chip takes the block into a square slot of at most 160.0 x
-160.0 µm, 14.5% less area than the 210.87 x 142.02 µm of releases 1.0 to
-1.4. The derivative has the function of release 1.4 (with ``IRQ_STATUS[4]``
-and ``IRQ_ENABLE[4]``) and is a new layout: the patched RTL of
-``build/eco`` is synthesized again and taken through every stage of the
-flow with ``make CONFIG=compact`` in ``build/ssbs_compact``, and signed off
-by ``signoff/ssbs_compact.toml``. The stage scripts are those of release
-1.3. The plan file ``flow/plans/compact.tcl`` holds what differs in the
-layout: outline, macro places, fence, pins, the floorplan check's targets,
-the removal of unloaded cells at the floorplan, registers on upper clock
-branches moved to leaves of their own, and the ECO's read order. The
-Makefile's compact settings add the synthesis wrapper, the ECO's
-threshold-voltage-only moves, finer model tables and the clock report's
-excluded registers. Release 1.3 keeps its plan, and its floorplan DEF is byte for
-byte the one of commit 7e8ce2a (compared on the CI build of commit
-321cd21). The specification's section "Compact derivative" gives the
-outline, regions, macros, pins, grid and clock tree.
+Release 1.5 repairs three faults at the ports of the release 1.3 RTL and lays
+out both outlines anew from the repaired RTL with the CRC-fail patch of
+release 1.4: the release outline of 210.87 x 142.02 µm (``make``,
+``signoff/ssbs.toml``) and the compact derivative for a square slot of at
+most 160.0 x 160.0 µm (``make CONFIG=compact``,
+``signoff/ssbs_compact.toml``). Both have the function of release 1.4 (with
+``IRQ_STATUS[4]`` and ``IRQ_ENABLE[4]``). The release outline no longer
+comes from the release 1.3 database and the ECO: the CRC-fail interrupt is
+synthesized with the rest, and the ECO's scripts leave the build and CI
+(they run at commit cb014f2, where ``make eco-signoff`` builds release 1.4).
+The stage scripts are those of release 1.3. The plan file
+``flow/plans/compact.tcl`` and the Makefile's compact settings hold what
+differs in the derivative, as described from "Area: constants across kept
+modules" on.
+
+Port repairs
+------------
+
+A waiting START was taken across an APB reset. The APB side resets the
+start request and every configuration register at the third ``pclk`` edge
+after ``presetn`` falls, while the core still sees the synchronized request
+for two more ``clk`` edges. A START deferred behind verdicts whose last
+condition cleared in that gap was taken on configuration that had just
+changed, for example a window with CELL_ID 0, 20 candidates and no input
+timeout, which never ends without beats. The synchronized APB reset reaches
+the core at least two ``clk`` cycles before the configuration changes, so
+the core now takes no START while it is high. The crossing exception on the
+configuration ("qualified", static while the synchronized request is taken)
+holds again.
+
+A verdict accepted in the cycle after another was judged at once but waited
+in a two-entry queue of the LLR output until the first verdict's record had
+crossed. Records of later events, and the window's end, went ahead of it,
+so WINDOW, COUNTS and VERDICTS were stale at WINDOW_DONE, the APB side could
+read counts that the core never had, and a pass with STOP_ON_PASS stopped
+the input up to 48 cycles late. Every judged verdict now takes effect in
+the cycle after its judgement, whatever records wait, and joins the pending
+record like any other event. ``crc_ready`` keeps its timing at the port: it
+falls in the second cycle after an accepted verdict and stays low until the
+record has crossed. A DONE end that meets a recorded pass with STOP_ON_PASS
+in one cycle gives PASS. With the pass now taking effect two cycles before
+any DONE end that it completes, that branch is not reached by any input
+found (the mutant that removes it survives if drawn).
+
+After a malformed last candidate the beat after its end was accepted before
+the end was seen, waited as a first beat that could not start, and the free
+slot of the skid buffer raised ``s_axis_re_tready`` for a second beat.
+``s_axis_re_tready`` now stays low while a first beat waits that cannot
+start.
+
+The bench gained one sign-off run, ``+test=port_faults``, with every case:
+an APB reset swept from 1 to 90 ``pclk`` cycles into a START that waits
+behind 20 unasked verdicts (reset lengths of 4 to 8 cycles, ``pclk`` a
+quarter and three quarters of a ``clk`` period after ``clk`` on odd and
+even leads), verdict pairs at a window's end read at the interrupt and at
+the first STATUS read with BUSY clear, a verdict pair ahead of a malformed
+end with COUNTS read back to back, a pass right behind an unasked verdict
+with STOP_ON_PASS, and malformed last candidates ending at beats 289 to
+400. Every check is made at the ports and registers. ``make
+check-port-faults`` runs each case alone on the RTL and on a copy with the
+repairs taken out (``tests/port_faults/unrepaired.patch``), and fails
+unless each fails there and passes here:
+
+::
+
+    run                          unrepaired RTL   project RTL    verdict
+    +test=port_faults            fail             pass           fails unrepaired only
+    +test=apb_reset_start        fail             pass           fails unrepaired only
+        unrepaired: ERROR at 3662.2 ns, clk cycle 4499: window taken with an APB reset
+        10 pclk cycles (4 long) into its START still busy 901 clk cycles after it began,
+        INPUT_TIMEOUT 500
+    +test=apb_reset_start_late   fail             pass           fails unrepaired only
+    +test=verdict_pairs          fail             pass           fails unrepaired only
+        unrepaired: ERROR at 1405.4 ns, clk cycle 1727: WINDOW at the WINDOW_DONE
+        interrupt: expected 0000000000020035, seen 0000000000020001
+    +test=verdict_pair_order     fail             pass           fails unrepaired only
+        unrepaired: ERROR at 337.4 ns, clk cycle 414: COUNTS 01000101: the malformed end
+        is counted, but not both unasked verdicts taken before it
+    +test=verdict_pair_stop      fail             pass           fails unrepaired only
+        unrepaired: ERROR at 3461.9 ns, clk cycle 4253: pass right behind an unasked
+        verdict with STOP_ON_PASS: RE beat accepted 21 clk edges after its handshake
+    +test=malformed_last         fail             pass           fails unrepaired only
+        unrepaired: ERROR at 1069.4 ns, clk cycle 1314: 2 beats accepted after a last
+        candidate that ended malformed at beat 289, the last 3 clk edges after its end
+    PORT FAULTS PASS: every run fails on the unrepaired RTL and passes on the project's RTL
+
+The reset sweep hits the fault at 21 of the 90 leads (10 to 12, 22 to 24
+and so on) at both phases. The APB reset sweep makes ``port_faults`` the
+longest run, 69.7 µs of simulated time, and the bench's watchdog is now
+150 µs. With the verdict queue gone, the sign-off mutants drew one that
+holds ``verdict_loaded`` at 0, which lets ``crc_ready`` rise as soon as the
+record is loaded; it survived until the bench checked that ``crc_ready``
+stays low for seven cycles after an accepted verdict outside an APB reset
+(a record needs at least a ``pclk`` period and the acknowledge's
+synchronizer to cross). The function checks of the sign-off command on the
+patched design then gave:
+
+::
+
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 32 s
+    PASS  mutants      2 of 2 items passed, 119 s
+            note: survivor 28 (all): ... u_correlator.u_lane[1].clock_enable
+            note: survivor 91 (control): ... u_correlator.u_lane[5].queue_count stuck at 0
+
+Survivors 28 and 91 are those of earlier releases (doc/design_review.rst,
+"Mutants without an effect at the ports"). The existing runs pass
+unchanged, and the throughput and decision figures stay at 445 and 18
+cycles.
+
+RELEASE_BUILD_SECTION
 
 Area: constants across kept modules
 -----------------------------------

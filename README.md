@@ -244,27 +244,21 @@ worst setup path.
   clock arrivals that its budget and capture refer to. The worst slack rose
   by 4.4 ps.
 
-- The ECO's detailed router moved six nets that the ECO did not touch
-  out of the way of the touched ones, so the wires of 31 existing nets
-  differ from release 1.3 where the change asked for 25 (a miss of the
-  target that no untouched net be routed again); every one is listed in
-  runs/release_1_4.rst. Holding all other nets fixed left corner-spacing
-  violations that sign-off found, because the router does not check every
-  spacing rule against special wiring.
-- The four new flops lie 9.6 to 24.2 µm from their neighbours, since no
-  span of fill wide enough for an SDFH, and clear of other nets' wires,
-  lies nearer; their clock nets grew by that length.
-- The router's own checker reports corner spacing and end-of-line
-  violations in the ECO's routed area that sign-off passes, as it does on
-  the release 1.3 wiring (103 in a 40 x 40 µm box); the ECO stage acts only
-  on those that involve a net it routed.
-- The reset sweep of the patched bench puts each fail verdict at a fixed
-  offset before an APB reset, but does not arrange for a decision record to
-  be crossing when the fail arrives, where the event can meet the reset from
-  further ahead (runs/crc_irq_tests_on_base.rst).
-- The ECO's mutants run only in `make signoff`; CI runs the patched design
-  and bench (`make check-eco-function`) and the new tests on the release 1.3
-  RTL (`make eco-tests-on-base`).
+- Release 1.4's ECO, which no longer runs in the build, left six nets that
+  it did not touch routed again (runs/release_1_4.rst); release 1.5 lays
+  the release outline out anew instead.
+- The repaired rule that a DONE end meeting a recorded pass with
+  STOP_ON_PASS in one cycle gives PASS is not reached by any input found,
+  since a pass takes effect two cycles before any DONE end that it
+  completes; a mutant there would survive.
+- The port-fault runs sweep the APB reset at the rated clocks and at two
+  `pclk` phases only. The clock range of the crossings in the integration
+  notes rests on analysis, not on simulation at its ends.
+- The input timer stops once every candidate has ended, so a window with
+  an unanswered stream and VERDICT_TIMEOUT 0 stays busy until a core reset
+  (design review DR4).
+- The four-state and clock-gate checks run on the RTL of `rtl/`, without
+  the CRC-fail patch.
 
 ## Thread plan
 
