@@ -347,7 +347,7 @@ derivative's other risks.
        own after the stage (``make eco-def-touched``), counted with the
        ECO's checks. It fails on the six nets, which stay on the pending
        list as release 1.4's miss.
-     - ``make eco-def-touched`` in the release build
+     - ``make eco-def-touched`` at commit cb014f2, where the ECO is still built
    * - CD4
      - The leakage goal of 0.817 mW leaves 1.3 µW over release 1.3's
        0.8157 mW, of which 0.773 mW is SRAM, so about 100 more SLVT cells

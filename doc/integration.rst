@@ -10,18 +10,15 @@ ports on the south edge. Its function, ports and registers are specified in
 give what the chip must provide around the block and what the hand-off views
 contain.
 
-Limits quoted here are the specification's. Measured figures come from the
-release 1.0 build, a clean build of commit a92f328. Release 1.4 adds 21
-cells to the release 1.3 database and moves none, and its pins, straps and
-outline are those of release 1.0 (see "Views of release 1.4"). Some were read from an
-earlier build of the same stage inputs, whose routed DEF and ECO are
-identical. Release 1.3 changed only the masters of standard cells after the
-ECO, to twins of the same footprint, so pins, straps, outline and wires are
-those of release 1.0. Power, leakage, the port hold times of the models and
-the model accuracy come from the release 1.3 build, a clean build of commit
-615a738; its sign-off slack and clock figures are in runs/release_1_3.rst.
-Other figures name the build that they were measured on. Each names the
-report or run that gave it.
+Limits quoted here are the specification's. Release 1.5 lays the release
+outline out anew from the RTL with the CRC-fail interrupt (see "Views of
+release 1.5"). Its outline, pin places and straps come from the same plan
+as those of releases 1.0 to 1.4, and the stage scripts are those of release
+1.3. The figures of these notes that describe pins, straps and outline are
+therefore those of the release 1.0 build, a clean build of commit a92f328.
+Other measured figures name the build that they were measured on, and each
+names the report or run that gave it. The sign-off figures of release 1.5
+are in "Views of release 1.5" and runs/release_1_5.rst.
 
 Outline
 -------
@@ -918,22 +915,24 @@ mode's SDC. The sign-off run
 writes separate exports of the final database under ``build/signoff/ssbs``,
 which it analyses. The hand-off set is the one in ``build/ssbs/views``.
 
-Views of release 1.4
+Views of release 1.5
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is the ECO of the release 1.3 database, and its views are
-written by ``make eco-views`` to ``build/ssbs_eco/views`` in the same way
-from ``build/ssbs_eco/irq.odb``. ``make signoff`` writes both sets. Against release 1.3 the LEF is unchanged,
-byte for byte. The GDS, both netlists, both SPEF files and the scan DEF
-change with the 21 new cells, the four new chain members and the routed
-nets. The two SDC files change only where they list registers: each list
-that holds a register's neighbour now holds the new register as well. The
-four Liberty models are written again and pass the same comparison with the
-block (MODEL COMPARISON PASS for func and shift at SS and FF); their area
-rises from 14,999.8 to 15,002.8 µm², and 240 of the values in each func
-model (250 in each shift model) move, by up to 2.7 ps at SS and 0.7 ps at
-FF. A chip that placed the release 1.3 views keeps the placement and
-must take the new netlist, GDS, SPEF, SDC, scan DEF and Liberty.
+Release 1.5 is a new layout of the release outline, with the CRC-fail
+interrupt synthesized with the rest of the RTL and the port repairs of the
+release, and its views are written by ``make views`` to
+``build/ssbs/views`` from ``build/ssbs/recover.odb``. A chip that placed
+release 1.4 must take every view again: the GDS, both netlists, both SPEF
+files, the scan DEF, the SDC files (their register lists) and the four
+Liberty models come from the new layout. The LEF is written from the same
+outline, pin places and straps; it was not compared byte for byte with
+release 1.4's. The four models pass the comparison with the block (MODEL
+COMPARISON PASS for func and shift at SS and FF). The release 1.5 build
+(clean build of commit 7e8b0b5) signed off with func setup +0.16 ps at SS,
+hold +3.7 ps at FF in both modes, a clock skew of 83.6 ps, port registers
+within 22.7 ps of the mean ``clk`` arrival, static IR drop of 2.31% on
+``VDD`` and 2.37% on ``VSS``, 52.1 mW at TT on the workload and 0.811 mW of
+leakage (power, leakage and drop are estimates).
 
 Liberty model accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1318,8 +1317,10 @@ budgets of release 1.4, and everything above holds for it unless this
 section says otherwise. Its views are written by ``make CONFIG=compact
 views`` to ``build/ssbs_compact/views`` with the same names as the
 release's, from ``build/ssbs_compact/recover.odb``. The figures of this
-section come from the development build of commit edace1c
-(runs/release_1_5.rst), which is not signed off.
+section come from the development build of commit edace1c, unless they name
+the release 1.5 build (commit 7e8b0b5), on which the derivative is not
+signed off: its static IR drop on ``VSS`` is 3.0024% against 3%
+(runs/release_1_5.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1405,15 +1406,15 @@ Clocks and port registers
 321.1 ps, and the sign-off skew is 43.3 ps. The port registers lie within
 18.2 ps of the mean (sign-off), against the bound of 40.7 ps.
 
-Views that differ from release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Views that differ from the release outline's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every view of the derivative is its own: the GDS, LEF, both netlists, both
 SPEF files, the scan DEF and the SDC files come from a new layout, and a
-chip that placed release 1.4 takes none of them over. The LEF has the new
+chip that placed the release outline takes none of them over. The LEF has the new
 outline and pin places and the same layers. The netlist has the same ports
 and RTL names, but its cells differ. The SDC files carry other reference
-pins. The four Liberty models have the same pins and arcs as release 1.4's,
-and their clock-to-output tables have 13 loads where release 1.4's have 7
+pins. The four Liberty models have the same pins and arcs as the release outline's,
+and their clock-to-output tables have 13 loads where the release outline's have 7
 (a point between each two), so a chip tool interpolates over half the
 span.

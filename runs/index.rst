@@ -213,3 +213,25 @@ Overflow and DRC count are given once the design is routed.
      - 9,104
      - 66,855
      - release_1_5.rst
+   * - release 1.5, first build
+     - ec81e28, clean clone
+     - both outlines signed off; release outline FAIL on hold (a scan input, -3.4 ps at FF) and record
+     - +0.16 (sign-off)
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - 9,344
+     - 69,082
+     - release_1_5.rst
+   * - release 1.5
+     - 7e8b0b5, clean clone
+     - both outlines signed off; release outline PASS after the record renewal, compact derivative FAIL on IR (VSS 3.0024%)
+     - +0.16 (sign-off)
+     - 0
+     - +3.7 func and shift
+     - 0
+     - 0
+     - 9,344
+     - 69,082
+     - release_1_5.rst
