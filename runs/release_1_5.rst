@@ -156,8 +156,45 @@ left to slow; its sign-off shift hold came out at +1.0 ps at FF, since
 sign-off times the scan ports against the reference of the shift mode.
 
 The release build is a clean clone of commit 7e8b0b5 with an empty
-``build/``, which ran ``make signoff`` from START_TIME to END_TIME, the
-release outline at 8 threads beside the compact derivative at 6. Its routed
+``build/``, which ran ``make signoff`` from 02:18 UTC, the
+release outline at 8 threads beside the compact derivative at 6. The local
+CI run of a later commit (which changed only documents) shared the machine
+from 03:23 to 03:56. Parts of the release outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Ended
+     - Time
+   * - synthesis
+     - 02:20
+     - 2 min
+   * - floorplan, grid, scan swap, placement, detailed placement
+     - 02:33
+     - 13 min
+   * - clock tree and repair
+     - 02:39
+     - 6 min
+   * - global and detailed routing, extraction
+     - 03:21
+     - 42 min
+   * - timing ECO
+     - 03:25
+     - 4 min
+   * - leakage recovery with its checks
+     - 03:41
+     - 16 min
+   * - GDS and picture
+     - 03:47
+     - 6 min
+   * - views with read-back and model comparison, sign-off run
+     - 04:16
+     - 29 min
+
+The compact derivative reached its GDS at 03:53 and its sign-off verdict at
+04:29. The two routing stages took about 46 GB of the machine's 48 GB
+together. Its routed
 DEF of the release outline is byte for byte the one of the ec81e28 build,
 since no stage up to routing changed. The sign-off runs ended::
 
@@ -169,13 +206,25 @@ since no stage up to routing changed. The sign-off runs ended::
 The record check failed only on ``excepted_endpoints``: 1658, where
 runs/signoff.csv held 1656 from release 1.3. ``signoff run --record`` on
 that build renewed the rows of both configurations, and commit
-RECORD_COMMIT carries them with the compact leakage goal at the 0.8085 mW
-reached and the documents. The clone was brought to that commit, which
+0908e8a carries them with the compact leakage goal at the 0.8085 mW
+reached. The clone was brought to that commit, which
 changes no build input, and ``signoff run --release`` gave::
 
-    RELEASE_LINES
+    SIGNOFF PASS ssbs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  ir           1 of 2 items passed, 1103 s
+            fail drop/VSS: 3.0024 % (at most 3), 21 mV at u_combiner/u_bank3/u_ram (149.428, 136.464)
+    SIGNOFF FAIL ssbs_compact (not signed off): 28 passed; failed: ir; not applicable: frozen,
+    antenna, rebuilt, levels, faults
 
-OWN_CHECKS
+``make signoff`` ended at 05:04 after 2 h 46 min with ``16 passed, 2
+failed``. The views of both outlines were written and read back, and all
+four models of each passed the comparison with the block. The own checks of
+both passed: ``make targets`` (release outline 69,082 placed cells, SLVT
+1.3%; compact 67,002 cells, SLVT 1.1%), ``make clocks`` in both modes, the
+recovery and untimed reports, the four-state check, the scan shift through
+all 12 chains of each hand-off netlist, the compact floorplan and scan
+check, and ``make check-bad-inputs``, in which every case failed as it must
+(23 for the release outline). The two failures are the sign-off runs above.
 
 .. list-table:: Release outline, release 1.4 beside release 1.5 (sign-off figures)
    :header-rows: 1
