@@ -326,9 +326,14 @@ beat, no new stream starts, and candidates not yet streamed are discarded.
 A candidate cut off by such an end is not counted in MALFORMED, is counted
 in DETECTED only if its decision came before the end, and a decision that falls after the end is neither recorded nor
 pulsed on ``status_decision``. An end by PASS takes effect at the third
-``clk`` edge after the handshake of its verdict. Beats accepted, candidate
-ends counted in MALFORMED and streams started before that edge belong to the
-window, and beats accepted at that edge and the next are discarded.
+``clk`` edge after the handshake of its verdict. Beats accepted and
+candidate ends counted in MALFORMED before that edge, and streams started at
+that edge or before it, belong to the window, and beats accepted at that
+edge and the next are discarded. A stream starts at the ``clk`` edge at
+which the core takes it, and its first beat is presented 6 ``clk`` cycles
+later: ``m_axis_llr_tvalid`` is high at the sixth edge after the start and
+the beat can be taken there. The first beat of a stream that belongs to the
+window can therefore come up to 9 cycles after the handshake of the verdict.
 PASS_ENTRY and PASS_TAG hold the latest recorded pass.
 
 ``status_busy`` falls when the record of the window's end has crossed to

@@ -51,6 +51,10 @@ that build (commit 0908e8a; the commits after 7e8b0b5 up to it change only
 documents, runs/signoff.csv and the compact leakage goal), and the clone was then brought to
 that commit, where `signoff run --release` ended `SIGNOFF PASS ssbs: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+The commits after release 1.5 change only documents: the interface
+document's section "Window" now gives, at an end by PASS, how late the
+first beat of the window's last stream can come at the port. The design and
+every figure here are those of release 1.5.
 
 The compact derivative is not signed off. On the same build its sign-off
 run ended `SIGNOFF FAIL ssbs_compact (not signed off): 27 passed; failed:
