@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $run/floorplan.odb
 
+# the configuration's plan, for the M7 straps over the SRAM macros
+source [expr {[info exists ::env(FLOW_PLAN)] ? $::env(FLOW_PLAN) : [file join [file dirname [info script]] plans release.tcl]}]
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -35,6 +38,18 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -volta
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Where the plan asks for them, M7 straps over each macro, at {pitch offset} from the
+# macro's west edge, take the macro's current from the core grid's M6 straps straight up
+# to the M8 straps. Without them it flows along M6 to the nearest core M7 strap, which
+# may lie beyond the macro's edge, since the core M7 pitch of 21.6 um exceeds the
+# macros' width of 16.72 um.
+if {[llength $plan(sram_m7_straps)]} {
+  lassign $plan(sram_m7_straps) pitch offset
+  add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch $pitch -offset $offset
+  add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid sram -layers {M7 M8}
+}
 
 pdngen
 check_power_grid -net VDD

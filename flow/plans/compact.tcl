@@ -67,6 +67,16 @@ set plan(aspect) {1.0 0.01}
 set plan(die_max) {160.0 160.0}
 set plan(macro_edges) {south north}
 
+# power grid: M7 straps of the SRAM grid over each macro, {pitch offset} in um from the
+# macro's west edge (power_grid.tcl)
+# Each macro lies under at most one core M7 strap of each net, at the core pitch of
+# 21.6 um, so without straps of its own its current runs along the thin M6 straps to
+# that strap or to one beyond the macro's edge, and at this power density the static
+# drop at the LLR SRAMs reaches the 3% limit. A pair of straps every 10.8 um gives each
+# 16.72 um wide macro two pairs of its own (specification, "Compact derivative",
+# "Power grid").
+set plan(sram_m7_straps) {10.8 1.0}
+
 # netlist: cells that drive nothing are removed ahead of the floorplan
 set plan(dead_logic) 1
 

@@ -58,6 +58,9 @@ set plan(aspect) {1.5 0.01}
 set plan(die_max) {}
 set plan(macro_edges) {south}
 
+# power grid: no M7 straps of the SRAM grid over the macros (power_grid.tcl)
+set plan(sram_m7_straps) {}
+
 # netlist: cells that drive nothing stay, as in releases 1.0 to 1.4
 set plan(dead_logic) 0
 
