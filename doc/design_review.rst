@@ -386,11 +386,14 @@ derivative's other risks.
    * - CD7
      - IR: the same grid feeds 14.5% more power per area.
      - medium
-     - The release grid is kept, with its M8 and M9 pitch of 27 µm. Its
-       drop scales with the power density, about 2.8% against the 3% limit.
-     - The ``ir`` check of the derivative's sign-off run: 2.997% in the
-       development build of commit edace1c, at the east LLR SRAMs beyond the
-       last M9 strap, which leaves no margin
+     - The release's core grid is kept, with its M8 and M9 pitch of 27 µm.
+       The SRAM grid adds two pairs of M7 straps over each macro
+       (specification, "Compact derivative", "Power grid"), since the core
+       M7 pitch of 21.6 µm leaves a macro's current to run along the M6
+       straps.
+     - The ``ir`` check of the derivative's sign-off run: in the release
+       1.6 build 2.28% on ``VSS`` and 2.19% on ``VDD``, both at standard
+       cells, against 3%
    * - CD8
      - Scan pins: the south edge between the RE buffer and the south-east
        LLR pair is 57 µm long, against the release's 44 µm between the RE

@@ -1316,11 +1316,9 @@ derivative"). It has the function, ports, registers, clocks, modes and
 budgets of release 1.4, and everything above holds for it unless this
 section says otherwise. Its views are written by ``make CONFIG=compact
 views`` to ``build/ssbs_compact/views`` with the same names as the
-release's, from ``build/ssbs_compact/recover.odb``. The figures of this
-section come from the development build of commit edace1c, unless they name
-the release 1.5 build (commit 7e8b0b5), on which the derivative is not
-signed off: its static IR drop on ``VSS`` is 3.0024% against 3%
-(runs/release_1_5.rst).
+release's, from ``build/ssbs_compact/recover.odb``. The derivative is
+signed off from release 1.6 on. The figures of this section come from the
+release 1.6 build, a clean build of commit 721772f (runs/release_1_6.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1392,19 +1390,22 @@ the block and the APB bridge north of its west half.
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
 
-The grid has the release's layers, widths and 27 µm pitch of the M8 and
-M9 supply pins, six straps of each net on each layer. Static IR drop in
-the sign-off run was 2.997% on the worst rail (estimate), against the
-block's 3%, at the east LLR SRAMs, which lie beyond the last M9 strap, so
-the chip share of the drop budget is as for the release with no margin
-left in the block.
+The core grid and its M8 and M9 supply pins have the release's layers,
+widths, 27 µm pitch and offsets, six straps of each net on each layer. The
+SRAM grid adds two pairs of M7 straps over each macro, which join the core
+M6 and M8 straps and lie under the block's obstruction of M1 to M7, so
+they change nothing at the chip level. Static IR drop in the sign-off run
+was 2.28% on ``VSS`` and 2.19% on ``VDD`` (estimate), at standard cells of
+the equalizer and a clock tree delay buffer, against the block's 3%. The chip
+share of the drop budget is as for the release.
 
 Clocks and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` reaches its registers at a mean of 298 ps at SS, between 277.8 and
-321.1 ps, and the sign-off skew is 43.3 ps. The port registers lie within
-18.2 ps of the mean (sign-off), against the bound of 40.7 ps.
+``clk`` reaches its registers at a mean of 299 ps at SS, between 285.4 and
+325.8 ps (``make clocks``), and the sign-off skew is 44.4 ps. The port
+registers lie within 22.3 ps of the mean (sign-off), against the bound of
+40.7 ps.
 
 Views that differ from the release outline's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -959,7 +959,8 @@ is square and its utilization is what the slot gives.
 ``make CONFIG=compact`` runs the release's stage scripts in
 ``build/ssbs_compact``. The plan file ``flow/plans/compact.tcl`` holds what
 differs: the outline, the macro places, the fence, the pin places, the
-floorplan check's targets and one setting of the clock tree. The release's
+floorplan check's targets, the SRAM grid's M7 straps and one setting of the
+clock tree. The release's
 plan, ``flow/plans/release.tcl``, holds the values of releases 1.0 to 1.4,
 and its floorplan is the same database as before. The derivative is signed
 off by ``signoff/ssbs_compact.toml``, whose limits are the release's with the
@@ -1196,10 +1197,33 @@ Pins
 Power grid
 ~~~~~~~~~~
 
-The grid has the release's layers, widths and pitches, so the M8 and M9
-supply pins lie on the same 27 µm pitch and the straps cross the square in
-the same way. Static IR drop rises about with the power density, which is
-14.5% higher, and stays within 3% per rail (see the release 1.5 record).
+The core grid has the release's layers, widths, pitches and offsets, so the
+M8 and M9 supply pins lie on the same 27 µm pitch and the straps cross the
+square in the same way. The SRAM grid adds M7 straps over each macro: a
+``VSS`` and ``VDD`` pair every 10.8 µm, 0.544 µm wide and 0.096 µm apart,
+the first ``VSS`` strap 1.0 µm from the macro's west edge, so each macro of
+16.72 µm width has two pairs of its own. They join the core grid's M6 straps
+below and its M8 straps above, and take the place of the core M7 straps over
+the macros. The plan file sets them (``plan(sram_m7_straps)``); the release
+outline has none.
+
+The straps follow the path of a macro's current. The SRAM grid's M5 straps
+bring it from the macro's M4 rails to the core grid's M6 straps. The core M7
+straps repeat every 21.6 µm, more than a macro's width, so without the SRAM
+grid's own a macro lies under at most one core M7 strap of each net: the
+north-east LLR SRAM would have its ``VSS`` strap at its east edge and the
+next one 6.3 µm beyond its west edge, and its current would run along the
+thin M6 straps. At the derivative's power density that path takes the drop
+at the LLR SRAMs to the 3% limit. OpenROAD's grid analysis on the
+derivative's placed database, with the macros' assumed power added and one
+activity at every input (a probe for comparison, not a sign-off figure),
+puts the LLR SRAMs' worst drop at 22.8 mV without the straps and 12.5 mV
+with them; shifting the M8 and M9 straps by 3 µm instead changes it by less
+than 2 mV either way. The straps lie above the cells, and the placement is
+the same with and without them. In the sign-off run of the release 1.6
+build the worst static drop is 2.28% on ``VSS`` and 2.19% on ``VDD``
+(estimate), both at standard cells, against the limit of 3%
+(runs/release_1_6.rst).
 
 Clock tree
 ~~~~~~~~~~

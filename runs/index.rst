@@ -235,3 +235,14 @@ Overflow and DRC count are given once the design is routed.
      - 9,344
      - 69,082
      - release_1_5.rst
+   * - release 1.6
+     - 721772f, clean clone
+     - both outlines signed off, both PASS; the compact derivative's SRAM grid with M7 straps over each macro (IR VSS 2.28%)
+     - +0.16 (release outline), +5.36 (compact derivative)
+     - 0
+     - +3.7 (release outline); +3.2 func, +0.66 shift (compact derivative)
+     - 0
+     - 0
+     - 9,344 / 9,027
+     - 69,082 / 66,999
+     - release_1_6.rst

@@ -12,11 +12,12 @@ SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release 1.5 in the release outline (clean build of commit
-7e8b0b5), with fill: RVT cells teal, LVT cells grey, SLVT cells orange, SRAM
-macros blue, M8 and M9 supply straps, soft blockages green. Fill cells keep
-the flavour that they were given at routing, which is why long orange and
-grey runs remain. Drawn by `scripts/layout_picture.py` from the final DEF.
+Routed layout of the release outline (clean build of commit 721772f, the
+same picture as release 1.5's), with fill: RVT cells teal, LVT cells grey,
+SLVT cells orange, SRAM macros blue, M8 and M9 supply straps, soft
+blockages green. Fill cells keep the flavour that they were given at
+routing, which is why long orange and grey runs remain. Drawn by
+`scripts/layout_picture.py` from the final DEF.
 
 ![Compact derivative](doc/compact_layout.png)
 
@@ -27,47 +28,43 @@ pairs at the east edge, the accumulator file's fence in the middle band.
 
 ## Status
 
-Release 1.5 repairs three faults at the ports of the release 1.3 RTL (a
-START taken across an APB reset on the reset configuration, a verdict taken
-in the cycle after another reaching the registers after later events, and
-two beats accepted after a malformed last candidate), and lays out both
-outlines anew from the repaired RTL with the CRC-fail patch: the release
-outline of 210.87 x 142.02 um (`signoff/ssbs.toml`) and the compact
-derivative for a square slot of at most 160 x 160 um
-(`signoff/ssbs_compact.toml`). Both have the function of release 1.4. The
-interface document states the port behaviour after the repairs, and the
-bench has a sign-off run of every faulty case, each of which fails on the
-RTL before the repairs (`make check-port-faults`, runs/release_1_5.rst).
+Release 1.6 signs off both outlines: the release outline of 210.87 x
+142.02 um (`signoff/ssbs.toml`) and the compact derivative for a square
+slot of at most 160 x 160 um (`signoff/ssbs_compact.toml`). Both have the
+function of release 1.4 with the port repairs of release 1.5. Release 1.6
+gives the derivative's SRAM grid two pairs of M7 straps over each macro
+(`flow/power_grid.tcl`, `plan(sram_m7_straps)` in
+`flow/plans/compact.tcl`), which brings its static IR drop to 2.28% on VSS
+and 2.19% on VDD against 3%; the release outline's plan sets none, and its
+layout is release 1.5's.
 
-The release outline is signed off. Its figures come from a clean clone of
-commit 7e8b0b5 with an empty `build/`, which ran `make signoff` at 8 and 6
-threads in 2 h 46 min. It ended `16 passed, 2 failed`: the views and the seven
-own checks of each configuration passed (among them the scan shift through
-all 12 chains and every bad input failing as it must), and the two failures
-are the sign-off runs below. Its sign-off run failed only the record check,
-since the new layout has 1658 excepted endpoints where runs/signoff.csv
-held 1656; the rows of both configurations were renewed with `--record` on
-that build (commit 0908e8a; the commits after 7e8b0b5 up to it change only
-documents, runs/signoff.csv and the compact leakage goal), and the clone was then brought to
-that commit, where `signoff run --release` ended `SIGNOFF PASS ssbs: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-The commits after release 1.5 change only documents: the interface
-document's section "Window" now gives, at an end by PASS, how late the
-first beat of the window's last stream can come at the port. The design and
-every figure here are those of release 1.5.
+The figures come from a clean clone of commit 721772f with an empty
+`build/`, which ran `make signoff` at 8 and 6 threads in 2 h 59 min and
+ended `18 passed, 0 failed`: the views and the own checks of both configurations
+passed (among them the scan shift through all 12 chains of each hand-off
+netlist and every bad input failing as it must), and so did both sign-off
+runs, `SIGNOFF PASS ssbs: 29 passed` and `SIGNOFF PASS ssbs_compact: 29
+passed` (not applicable in both: frozen, antenna, rebuilt, levels,
+faults). `signoff run --release` on that clone then ended `SIGNOFF PASS`
+for both, 29 passed each (runs/release_1_6.rst).
 
-The compact derivative is not signed off. On the same build its sign-off
-run ended `SIGNOFF FAIL ssbs_compact (not signed off): 27 passed; failed:
-ir, goals`. Every timing item passed (func setup at SS +0.96 ps), and so
-did routing, DRC, LVS, clocks (skew 44.9 ps), crossings and sdc. The
-leakage goal, set at the development build's 0.806 mW, is now set at the
-0.8085 mW reached (commit 0908e8a), where `signoff run --release` ended
-`SIGNOFF FAIL ssbs_compact (not signed off): 28 passed; failed: ir`. Open
-for the derivative:
+No item is open: signoff/pending is empty, tb/ has no pending list, and
+`signoff lock` passes.
 
-| Item | Figure | Next step |
-| --- | --- | --- |
-| Static IR drop on VSS | 3.0024% against 3% (estimate), at the LLR SRAM `u_combiner/u_bank3` at the north-east corner; VDD 2.85% | the east SRAMs lie beyond the last M9 strap; a grid offset for the square in its plan, which lays the derivative out anew |
+The compact derivative's figures from the same build:
+
+| Figure | Compact derivative |
+| --- | --- |
+| Die | 159.948 x 159.840 um (goal at most 160 x 160) |
+| Placed cells, utilization | 66,999, 60.93% |
+| func setup at SS / TT / FF | +5.4 / +54.4 / +73.2 ps |
+| func hold at SS / TT / FF | +20.5 / +10.9 / +3.2 ps |
+| shift setup at SS; hold at SS / TT / FF | +428.9 ps; +11.3 / +5.3 / +0.66 ps |
+| Clock skew, port registers | 44.4 ps, 22.3 ps (bound 40.7 ps) |
+| Static IR drop | VDD 2.19%, VSS 2.28% (estimate) |
+| Power, leakage at TT | 52.0 mW, 0.8088 mW (goal at most 0.809 mW; estimate) |
+| SLVT share | 1.1% (730 cells) |
+| Routing, DRC, LVS | 0 violations, 338 mm; clean |
 
 The ECO of release 1.4 is no longer part of the build: the release outline
 carries the CRC-fail interrupt as synthesized RTL. Its scripts stay in the
@@ -82,15 +79,18 @@ eco-signoff` builds and signs off release 1.4.
 | 1.2 | c426708 | Liberty models: clock-to-output tables timed again at every point, `max_capacitance` and `max_transition` on the pins, comparison at eleven loads and of the limits |
 | 1.3 | 615a738 | leakage recovery: SLVT to LVT and LVT to RVT swaps on the routed database under a 16 ps setup guard, RVT in every view, leakage and slack reports, leakage goal |
 | 1.4 | 8b1860f | CRC-fail interrupt (IRQ_STATUS and IRQ_ENABLE bit 4) as a functional ECO on the release 1.3 database: 21 cells added, none moved, 46 nets routed; patch of RTL, model and bench; ECO sign-off configuration with a frozen check |
-| 1.5 | 7e8b0b5 (build), 0908e8a (record, `--release`) | port repairs in the RTL (START across an APB reset, verdict pairs, beats after a malformed last candidate) with a bench run of each case; release outline laid out anew from the RTL with the CRC-fail patch, the ECO of 1.4 out of the build; timing ECO with RVT hold swaps; compact derivative built and signed off beside it (open: IR 3.0024% on VSS) |
+| 1.5 | 7e8b0b5 (build), 0908e8a (record, `--release`) | port repairs in the RTL (START across an APB reset, verdict pairs, beats after a malformed last candidate) with a bench run of each case; release outline laid out anew from the RTL with the CRC-fail patch, the ECO of 1.4 out of the build; timing ECO with RVT hold swaps; compact derivative built beside it, not signed off (IR 3.0024% on VSS) |
+| 1.6 | 721772f | compact derivative signed off: M7 straps of the SRAM grid over each of its macros (IR 3.0024% to 2.28% on VSS); release outline unchanged |
 
-Release 1.4 is a clean clone of commit 8b1860f (runs/release_1_4.rst),
+Release 1.6 is a clean clone of commit 721772f (runs/release_1_6.rst),
+release 1.5 of commit 7e8b0b5 (runs/release_1_5.rst), release 1.4 of
+commit 8b1860f (runs/release_1_4.rst),
 release 1.3 of commit 615a738 (runs/release_1_3.rst), release 1.2 of commit
 c426708, release 1.1 of commit 1d972a4 and release 1.0 of commit a92f328
 (runs/release_1_0.rst), the first sign-off. Each rebuilds from its own
 commit.
 
-The targets of the release outline, from the release 1.5 build:
+The targets of the release outline, from the release 1.6 build (equal to release 1.5's):
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
