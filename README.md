@@ -260,6 +260,11 @@ compact part. Every stage runs at a fixed thread count, so a release build
 repeats a development build of the same commit. The compact part writes its
 log to `build/logs/compact_signoff.log`.
 
+The two routing stages side by side use about 45 GB of the machine's 48 GB
+(release 1.6 build). With further jobs beside them, the kernel's
+out-of-memory killer has stopped a routing stage, so nothing large should
+run on the machine while both route.
+
 ## Layout of the repository
 
 | Folder | Contents |
